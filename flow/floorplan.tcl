@@ -33,7 +33,6 @@ source $platform_dir/make_tracks.tcl
 set sram [$db findMaster $sram_master]
 set macro_width [um [$sram getHeight]]
 set macro_height [um [$sram getWidth]]
-set column_pitch [expr {$macro_width + $channel_width}]
 
 set north_top [expr {$core_y1 - $north_band}]
 set north_top [expr {round(($north_top - $macro_top_offset) / $macro_top_pitch) * $macro_top_pitch + $macro_top_offset}]
@@ -45,8 +44,12 @@ set row_y [dict create north $north_y south $south_y]
 
 foreach {row banks} $macro_rows {
   set column 0
+  set offset $west_column
   foreach bank $banks {
-    set x [expr {$core_x0 + round(($west_column + $column * $column_pitch) / $site_width) * $site_width}]
+    set x [expr {$core_x0 + round($offset / $site_width) * $site_width}]
+    if {$column < [llength $channel_widths]} {
+      set offset [expr {$offset + $macro_width + [lindex $channel_widths $column]}]
+    }
     set inst [dict get $sram_insts $bank]
     place_macro -macro_name [$inst getName] -location [list $x [dict get $row_y $row]] \
       -orientation [dict get $macro_orient $row] -exact

@@ -15,9 +15,9 @@ set dont_use {
 }
 
 # OUTLINE
-# The core is 4435 sites by 469 rows (2040.10 x 1275.68 um, 1.6:1).
-set core_sites 4435
-set core_rows 469
+# Fixed at RTL freeze: 4665 sites by 493 rows (2145.90 x 1340.96 um, 1.6:1).
+set core_sites 4665
+set core_rows 493
 set core_margin 10.0
 
 # MACRO GRID
@@ -28,10 +28,10 @@ set macro_rows {
   south {b0 a1 b2 a3}
 }
 set macro_orient {north MXR90 south R270}
-set west_column 40.0
-set channel_width 55.0
-set north_band 165.0
-set middle_band 45.0
+set west_column 45.0
+set channel_widths {70.0 110.0 70.0}
+set north_band 175.0
+set middle_band 80.0
 set macro_halo 5.0
 set row_min_width 14.0
 
