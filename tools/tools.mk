@@ -3,7 +3,7 @@ SYNTH_THREADS ?= 8
 SYNTH_RUN = gatesyn tools/synth.tcl $(SYNTH_THREADS)
 
 # LAYOUT
-THREADS ?= 4
+THREADS ?= 7
 PNR_RUN = laypnr -exit -threads $(THREADS)
 
 # SIMULATION
