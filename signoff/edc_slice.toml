@@ -1,4 +1,4 @@
-include = ["signoff/edc_slice.limits.toml", "signoff/edc_slice.$variant.toml"]
+include = ["signoff/edc_slice.limits.toml", "signoff/edc_slice.$variant.toml", "signoff/edc_slice.sources.toml"]
 name = "edc_slice-$variant"
 design = "designs/edc_slice_$variant.json"
 related_clocks = [["clk", "axi_clk"]]
