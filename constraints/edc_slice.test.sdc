@@ -6,9 +6,9 @@ create_clock -name axi_clk -period 50.0 [get_ports axi_clk]
 source [file join [file dirname [info script]] edc_slice.common.sdc]
 
 # RESETS
-# Test mode bypasses the reset synchronizers, and the tester drives both resets
-# in step with the test clock, so they are timed like the other inputs.
-set_input_delay {*}$core_clock -max 5.0 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
-set_input_delay {*}$axi_clock -max 5.0 [get_ports axi_rst_n]
-set_input_delay {*}$axi_clock -min 0.0 [get_ports axi_rst_n]
+# Test mode bypasses the reset synchronizers and hands both resets to the
+# tester. The tester holds them released while either test clock pulses, and
+# resets the block only with both clocks stopped, so neither reset changes near
+# a test clock edge.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports axi_rst_n]

@@ -61,6 +61,23 @@ output_ns = [0.0, 5.0]
 name = ["u_bank_*.u_sram.u_macro/addr0", "u_bank_*.u_sram.u_macro/addr1", "u_bank_*.u_sram.u_macro/wmask0"]
 reason = "the SRAM view limits these pins to a 0.04 ns slew, which no cell of the kit meets; they are held to the SDC limit of 0.75 ns"
 
+# CROSSINGS
+# In the test modes the tester holds both resets released, so the synchronizers
+# are crossings of the functional mode only.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.stage1", "u_rst_core.stage2"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer of clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_rst_axi.stage1", "u_rst_axi.stage2"]
+modes = ["func"]
+reason = "axi_rst_n is asserted asynchronously and released through the two-flop reset synchronizer of axi_clk"
+
 # NETLIST
 [[inserted]]
 hold = { scan_en = 0 }
