@@ -493,7 +493,12 @@ corner. Clock gates (``edc_clock_gate``, a ``sdlclkp`` cell with its test enable
 on ``scan_en``) sit at the leaves, one for each group of registers that share
 an enable: the data registers of each stage by the live flag of the slot
 entering it, the table registers by their write strobe, and the register file
-by its transaction state. At least 90% of the flip-flops sit behind a gate. The
+by its transaction state. A group whose registers are placed far apart gets
+one gate for each place, because the tree behind a gate that spans the die
+sets the insertion delay of the whole tree. Each adder tree has separate gates
+for its I fields (north band) and its Q fields (south band), and each unit's
+copy of the table-load index has its own gate beside that unit. At least 90% of
+the flip-flops sit behind a gate. The
 SRAM clock pins are ungated and balanced with the capture registers. The
 ``axi_clk`` tree is balanced to the insertion delay of the ``clk`` tree.
 
@@ -510,7 +515,10 @@ the first global placement. No chain mixes the two clock domains, and no chain
 ends on a synchronizer's first stage.
 
 In ``test_mode`` the SRAMs are deselected and the read capture registers hold
-their scanned value. The logic in front of the SRAM inputs (bank address,
+their scanned value. The reset synchronizers are bypassed, so ``rst_n`` and
+``axi_rst_n`` reach the registers directly. The tester holds both resets
+released while either test clock pulses and applies a reset only with both
+clocks stopped. The logic in front of the SRAM inputs (bank address,
 chip-select, write-enable, mask and data registers' fan-out into the macros) is
 then not observed by scan. This is a coverage limit of the block.
 

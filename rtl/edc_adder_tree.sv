@@ -18,22 +18,26 @@ module edc_adder_tree
   localparam logic [SATW-1:0] SAT_MIN = {1'b1, {(SATW-1){1'b0}}};
 
   // CLOCKS
-  logic first_gclk;
-  logic full_gclk;
+  // The I fields (0 and 1) and the Q fields (2 and 3) are placed in different
+  // bands, so each rail has its own gates and its own clock tree behind them.
+  logic [1:0] first_gclk;
+  logic [1:0] full_gclk;
 
-  edc_clock_gate u_gate_first (
-    .clk         (clk),
-    .enable      (live3),
-    .test_enable (scan_en),
-    .gclk        (first_gclk)
-  );
+  for (genvar r = 0; r < 2; r++) begin : g_rail_gate
+    edc_clock_gate u_gate_first (
+      .clk         (clk),
+      .enable      (live3),
+      .test_enable (scan_en),
+      .gclk        (first_gclk[r])
+    );
 
-  edc_clock_gate u_gate_full (
-    .clk         (clk),
-    .enable      (live4),
-    .test_enable (scan_en),
-    .gclk        (full_gclk)
-  );
+    edc_clock_gate u_gate_full (
+      .clk         (clk),
+      .enable      (live4),
+      .test_enable (scan_en),
+      .gclk        (full_gclk[r])
+    );
+  end
 
   // FIELDS
   for (genvar f = 0; f < 4; f++) begin : g_field
@@ -48,7 +52,7 @@ module edc_adder_tree
     // first level, A + B (S4)
     assign first_d = FIRSTW'($signed(cap_a[8*f +: 8])) + FIRSTW'($signed(cap_b[8*f +: 8]));
 
-    always_ff @(posedge first_gclk) begin
+    always_ff @(posedge first_gclk[f/2]) begin
       first_q <= first_d;
     end
 
@@ -60,7 +64,7 @@ module edc_adder_tree
     assign full_fits = (full_top == '0) | (full_top == '1);
     assign saturated = full_fits ? full[SATW-1:0] : (full[FULLW-1] ? SAT_MIN : SAT_MAX);
 
-    always_ff @(posedge full_gclk) begin
+    always_ff @(posedge full_gclk[f/2]) begin
       sum_q <= saturated;
     end
 

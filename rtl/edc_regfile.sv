@@ -376,11 +376,32 @@ module edc_regfile
   // Each tail half and each linearizer decodes its write strobes and read
   // selects from its own copy of the entry index, next to its tables. With a
   // shared index, synthesis would merge the decoders into one and run every
-  // strobe across the die.
-  always_ff @(posedge command_gclk) begin
+  // strobe across the die. Each copy has its own clock gate, which is placed
+  // with it, far from the command registers.
+  logic [3:0] index_gclk;
+
+  for (genvar u = 0; u < 4; u++) begin : g_index_gate
+    edc_clock_gate u_gate_index (
+      .clk         (clk),
+      .enable      (pending),
+      .test_enable (scan_en),
+      .gclk        (index_gclk[u])
+    );
+  end
+
+  always_ff @(posedge index_gclk[0]) begin
     tail_index_i <= req_tail_index;
+  end
+
+  always_ff @(posedge index_gclk[1]) begin
     tail_index_q <= req_tail_index;
+  end
+
+  always_ff @(posedge index_gclk[2]) begin
     lin_index_i <= req_addr[SEGW+1:2];
+  end
+
+  always_ff @(posedge index_gclk[3]) begin
     lin_index_q <= req_addr[SEGW+1:2];
   end
 
