@@ -1,13 +1,19 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # DESIGN RULES
-# Slew, load and fanout limits, on the stitched netlist. scan_en is held at 0 by
-# case analysis in the functional mode, which keeps repair off its net, so the
-# case is lifted for this repair and scan_en gets its buffer tree with the rest.
+# Slew, load and fanout limits, on the stitched netlist. scan_en and test_mode
+# are held at 0 by case analysis in the functional mode, which keeps buffering
+# and repair off their nets, so the case is lifted here and both get their port
+# buffers and buffer trees with the rest.
 estimate_parasitics -placement
-unset_case_analysis [get_ports $scan_enable]
+unset_case_analysis [get_ports [list $scan_enable test_mode]]
+
+# PORT BUFFERS
+# Every switching port meets one buffer at the pin, so the chip sees the same
+# load and drive on every slice. The clock pins lead straight to their trees.
+buffer_ports -inputs -outputs
 repair_design
-set_case_analysis 0 [get_ports $scan_enable]
+set_case_analysis 0 [get_ports [list $scan_enable test_mode]]
 
 # SETUP
 # Ideal clocks, with the uncertainty and derates of the functional constraints.

@@ -2,7 +2,10 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] route_setup.tcl]
 
 # LAYERS
-# Signals use met1 to met5, and clock trunks met3 to met5. The grid's straps on
+# Signals use met1 to met5, and clock nets met2 to met5. Held to met3 and above,
+# leaf clock nets in the crowded east column took detours of three times their
+# length (0.23 pF on a net of eight flip-flops), and their slew at typical rose
+# to 0.28 ns, against sign-off's 0.15 ns. The grid's straps on
 # met4 and met5 are obstructions to the router. The capacity held back is that
 # of the placement's congestion estimate, so an estimate without overflow
 # routes here without it: 20% on met1 to met4 for pin access, and none on met5,

@@ -73,13 +73,20 @@ foreach y0 [lrange $edges 0 end-1] y1 [lrange $edges 1 end] {
 }
 
 # CHANNEL STRAPS
-# met4 pairs repeat at a whole fraction of the column pitch, so a pair stands
-# centred in every channel.
-set first_east [um [[[dict get $sram_insts [lindex $macro_rows 1 0]] getBBox] xMax]]
-set second_west [um [[[dict get $sram_insts [lindex $macro_rows 1 1]] getBBox] xMin]]
-set channel_center [expr {($first_east + $second_west) / 2.0}]
-set met4_pitch [expr {($second_west - [um [[[dict get $sram_insts [lindex $macro_rows 1 0]] getBBox] xMin]]) / $met4_per_column}]
+# The channel centres lie equally far apart, since the channels either side of
+# the middle one are equally wide. met4 pairs repeat at a whole fraction of that
+# distance, so a pair stands centred in every channel.
+proc channel_center {column} {
+  set west [um [[[dict get $::sram_insts [lindex $::macro_rows 1 $column]] getBBox] xMax]]
+  set east [um [[[dict get $::sram_insts [lindex $::macro_rows 1 [expr {$column + 1}]]] getBBox] xMin]]
+  return [expr {($west + $east) / 2.0}]
+}
+set channel_center [channel_center 0]
+set met4_pitch [expr {([channel_center 1] - $channel_center) / $met4_per_column}]
 set met4_pitch [expr {round($met4_pitch / 0.01) * 0.01}]
+if {abs(([channel_center 2] - [channel_center 1]) - ([channel_center 1] - $channel_center)) > 1.0} {
+  error "the channel centres are not equally spaced"
+}
 set met4_offset [expr {$channel_center - $met4_pitch / 4.0 - $grid_x0}]
 set met4_offset [expr {$met4_offset - floor($met4_offset / $met4_pitch) * $met4_pitch}]
 set met4_offset [expr {round($met4_offset / 0.01) * 0.01}]

@@ -53,14 +53,22 @@ $(LAYOUT_DIR)/9_detail_route.sha256: $(LAYOUT_DIR)/8_global_route.odb FORCE
 $(LAYOUT_DIR)/9_detail_route.odb: $(LAYOUT_DIR)/9_detail_route.sha256
 	$(call layout_run,9_detail_route,$(LAYOUT_DIR)/8_global_route.odb,detail_route)
 
+# REPAIR ON THE ROUTED WIRES
+# Setup, hold and slew on extracted parasitics, then the touched nets routed again.
+$(LAYOUT_DIR)/10_route_repair.sha256: $(LAYOUT_DIR)/9_detail_route.odb FORCE
+	$(call layout_stamp,$(LAYOUT_DIR)/9_detail_route.sha256 $(ROUTE_COMMON) flow/route_repair.tcl,$(PNR_RUN) $(ROUTE_EXTRA_ARGS) $(ALLOW_CONGESTION))
+
+$(LAYOUT_DIR)/10_route_repair.odb: $(LAYOUT_DIR)/10_route_repair.sha256
+	$(call layout_run,10_route_repair,$(LAYOUT_DIR)/9_detail_route.odb,route_repair)
+
 # FINISH
 # Fill, the final checks, the database, DEF and netlist, and a SPEF file and
 # timing report for each corner.
-$(LAYOUT_DIR)/10_finish.sha256: $(LAYOUT_DIR)/9_detail_route.odb FORCE
-	$(call layout_stamp,$(LAYOUT_DIR)/9_detail_route.sha256 $(ROUTE_COMMON) flow/finish.tcl,$(PNR_RUN))
+$(LAYOUT_DIR)/11_finish.sha256: $(LAYOUT_DIR)/10_route_repair.odb FORCE
+	$(call layout_stamp,$(LAYOUT_DIR)/10_route_repair.sha256 $(ROUTE_COMMON) flow/finish.tcl,$(PNR_RUN))
 
-$(ROUTE_FINAL): $(LAYOUT_DIR)/10_finish.sha256
-	$(call layout_run,10_finish,$(LAYOUT_DIR)/9_detail_route.odb,finish)
+$(ROUTE_FINAL): $(LAYOUT_DIR)/11_finish.sha256
+	$(call layout_run,11_finish,$(LAYOUT_DIR)/10_route_repair.odb,finish)
 
 # The clock and routing targets of reports/route_check.txt; fails on any miss.
 route-check: $(ROUTE_FINAL)

@@ -14,13 +14,15 @@ set corner_rc [dict create \
 
 # CLOCK TREE
 # Limits at the slow corner, and the clock-pin slew that sign-off allows at
-# typical. Under a clock-path limit of 0.27 ns the builder aims the leaves at
-# about 0.21 ns at the slow corner, which reads about 0.14 ns at typical. A
-# lower aim adds levels, and insertion delay, to the tree.
+# typical. Under a clock-path limit of 0.27 ns the builder aimed the leaves at
+# 0.208 ns at the slow corner, which read up to 0.156 ns at typical on the
+# extracted base layout. Under 0.24 ns it aims at about 0.185 ns, which leaves
+# about 0.01 ns to the typical limit. A lower aim adds levels, and insertion
+# delay, to the tree.
 set insertion_limit 3.5
 set skew_limit 0.6
 set typical_clock_slew_limit 0.150
-set tree_slew 0.27
+set tree_slew 0.24
 set tree_root_buffer sky130_fd_sc_hd__clkbuf_16
 
 # The cell that lengthens the axi_clk tree at its root and delays the SRAM clock
@@ -34,6 +36,8 @@ set sram_clock_offset_limit 0.3
 # TIMING REPAIR
 # Hold margin at both corners, for what extraction adds to the estimate.
 set hold_margin 0.15
+# On extracted wires, behind the router, the estimate no longer differs.
+set route_hold_margin 0.05
 set hold_delay_cells {
   sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1
 }

@@ -62,10 +62,10 @@ set supply_volts 1.8
 
 # ROUTING
 set signal_layers {met1 met5}
-set clock_layers {met3 met5}
+set clock_layers {met2 met5}
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.50
 
 # During global placement each unit below is held to a box between the west
 # edges of two macro columns (counted from 0 at the west, 4 for the core's east
