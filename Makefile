@@ -113,7 +113,7 @@ $(EQ_PLACE_DIR)/result.txt: $(EQ_PLACE_DIR)/inputs.sha256
 # SIGN-OFF CHECKS
 # The configuration names the antenna copy of the SRAM LEF, so every run needs it.
 bench: macro-views
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --only lock,design,bench,mutants --out $(BUILD)/bench
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --only lock,design,bench,mutants,coverage --out $(BUILD)/bench
 
 early-synth: $(SYNTH_NETLIST) macro-views
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $(SYNTH_NETLIST) --out $(BUILD)/early-synth
@@ -126,3 +126,39 @@ include scripts/checks.mk
 
 # CLOCK TREE, ROUTING AND VIEWS
 include flow/route.mk
+
+# SIGN-OFF
+# Both revisions from their sources to GDS and views, the sign-off command in
+# full and the project's own checks on the final netlist (scripts/signoff.sh).
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_CORES ?= 12
+FINAL_NETLIST := $(LAYOUT_DIR)/final.v
+
+.PHONY: signoff signoff-run signoff-sources final-floorplan final-scan-sim final-xcheck final-gating-share
+
+signoff:
+	scripts/signoff.sh
+
+signoff-run: $(ROUTE_GDS) macro-views
+	@mkdir -p $(BUILD)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_DIR) \
+	  > $(BUILD)/signoff.txt 2>&1; status=$$?; tail -n 60 $(BUILD)/signoff.txt; exit $$status
+
+# The IR-drop sources follow the floorplan; the committed copy must match it.
+signoff-sources: $(LAYOUT_DIR)/1_floorplan.odb
+	python3 scripts/feed_points.py $(LAYOUT_DIR)/reports/feed_points.csv $(BUILD)/edc_slice.sources.toml
+	cmp $(BUILD)/edc_slice.sources.toml signoff/edc_slice.sources.toml
+
+final-floorplan: $(ROUTE_FINAL)
+	env $(LAYOUT_ENV) CHECK_DEF=$(ROUTE_FINAL) CHECK_RTL=rtl/edc_slice.sv \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > $(LAYOUT_DIR)/final_check.txt.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(LAYOUT_DIR)/final_check.txt.log | tee $(LAYOUT_DIR)/final_check.txt | grep -v '^PASS'; exit $$status
+
+final-scan-sim: $(ROUTE_FINAL)
+	$(MAKE) scan-sim CHECK_NETLIST=$(FINAL_NETLIST) SCAN_SIM_DIR=$(BUILD)/final-scan-sim
+
+final-xcheck: $(ROUTE_FINAL)
+	$(MAKE) xcheck CHECK_NETLIST=$(FINAL_NETLIST) XCHECK_DIR=$(BUILD)/final-xcheck
+
+final-gating-share: $(ROUTE_FINAL)
+	$(MAKE) gating-share CHECK_NETLIST=$(FINAL_NETLIST) GATING_DIR=$(BUILD)/final-gating-share
