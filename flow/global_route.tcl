@@ -2,10 +2,11 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] route_setup.tcl]
 
 # LAYERS
-# Signals use met1 to met5, and clock nets met2 to met5. Held to met3 and above,
-# leaf clock nets in the crowded east column took detours of three times their
-# length (0.23 pF on a net of eight flip-flops), and their slew at typical rose
-# to 0.28 ns, against sign-off's 0.15 ns. The grid's straps on
+# Signals use met1 to met5, and clock nets met3 to met5, since met2 has nearly
+# six times the resistance of met3. With met2 open to them, the base's clock
+# tree read 4.47 ns of insertion and 1.21 ns of skew on the global routes,
+# against 4.05 ns and 0.69 ns without, in a run whose channel straps stood
+# elsewhere. The grid's straps on
 # met4 and met5 are obstructions to the router. The capacity held back is that
 # of the placement's congestion estimate, so an estimate without overflow
 # routes here without it: 20% on met1 to met4 for pin access, and none on met5,

@@ -62,7 +62,7 @@ set supply_volts 1.8
 
 # ROUTING
 set signal_layers {met1 met5}
-set clock_layers {met2 met5}
+set clock_layers {met3 met5}
 
 # PLACEMENT
 set place_density 0.50
