@@ -41,7 +41,13 @@ if {![regexp -line {^Total\s+(\d+)\s+(\d+)\s+([0-9.]+)%\s+\d+\s*/\s*\d+\s*/\s*(\
 estimate_parasitics -global_routing
 read_constraints
 global_route -start_incremental
+# scan_en and test_mode are held by case analysis in the functional mode, which
+# keeps repair off their trees, so the case is lifted for the slew repair. On
+# the first routed final revision sign-off found 659 scan enable pins over the
+# slew limit.
+unset_case_analysis [get_ports [list $scan_enable test_mode]]
 repair_design
+set_case_analysis 0 [get_ports [list $scan_enable test_mode]]
 repair_timing -setup
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin

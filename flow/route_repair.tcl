@@ -1,4 +1,5 @@
 set ::clock_tree_built 1
+set corners {slow fast typical}
 source [file join [file dirname [info script]] route_setup.tcl]
 
 # PARASITICS
@@ -24,12 +25,71 @@ set_global_routing_layer_adjustment met5 $top_layer_adjustment
 # Slew, load, setup and hold on the extracted wires. The incremental route
 # reroutes only the nets that the repair touched or whose pins moved.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
+# scan_en and test_mode are held by case analysis in the functional mode, which
+# keeps repair off their trees, so the case is lifted for the slew repair. On
+# the first routed final revision sign-off found 659 scan enable pins over the
+# slew limit.
+unset_case_analysis [get_ports [list $scan_enable test_mode]]
 repair_design
+set_case_analysis 0 [get_ports [list $scan_enable test_mode]]
 repair_timing -setup
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $route_hold_margin
+
+# CLOCK LEAVES
+# Where the router led a leaf clock net round a crowded area, its registers see
+# a slow edge at typical, where sign-off reads it (up to 0.295 ns in the first
+# routed final revision, against sign-off's 0.150 ns). Each such net gets a buffer at the middle of its
+# sinks, so that the detour drives one input and the sinks hang on a short net.
+set slow_leaves {}
+foreach pin [all_registers -clock_pins] {
+  with_output_to_variable text {report_slews -scenes typical -digits 4 $pin}
+  foreach slew [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
+    if {$slew > $leaf_slew_limit} {
+      dict set slow_leaves [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+}
+foreach net_name [dict keys $slow_leaves] {
+  set sinks {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set x [expr {$x + [um $pin_x]}]
+      set y [expr {$y + [um $pin_y]}]
+    }
+  }
+  insert_buffer -buffer_cell $clock_leaf_cell -load_pins $sinks \
+    -location [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]] \
+    -buffer_name clock_leaf -net_name clock_leaf
+}
+puts "clock leaves split: [dict size $slow_leaves]"
+
+# Only new and resized cells are legalized, so that few routed nets move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_route -end_incremental {*}[expr {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
 

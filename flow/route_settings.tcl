@@ -25,6 +25,11 @@ set typical_clock_slew_limit 0.150
 set tree_slew 0.24
 set tree_root_buffer sky130_fd_sc_hd__clkbuf_16
 
+# A leaf clock net whose registers see more than this slew at typical behind the
+# router is split by a buffer.
+set leaf_slew_limit 0.14
+set clock_leaf_cell sky130_fd_sc_hd__clkbuf_8
+
 # The cell that lengthens the axi_clk tree at its root and delays the SRAM clock
 # pins, about 0.2 ns at the slow corner.
 set clock_delay_cell sky130_fd_sc_hd__clkbuf_2

@@ -8,10 +8,13 @@ set sram_lef $::env(SRAM_LEF_LAYOUT)
 set sram_lib $::env(SRAM_LIB_LAYOUT)
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+# An and2_0 stood at each of the three npc.2 markers that we looked at in the
+# first routed base (four in all), against a cell in the next row.
 set dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*
+  sky130_fd_sc_hd__and2_0
 }
 
 # OUTLINE

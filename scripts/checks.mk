@@ -45,7 +45,7 @@ gating-share: $(CHECK_NETLIST)
 # Clock insertion delay and skew of both trees at every corner and mode, and
 # squelched idle against full-load standard-cell power with SRAM selection
 # while squelched, on the extracted parasitics.
-.PHONY: clock-check idle-power
+.PHONY: clock-check idle-power shift-capture
 
 CLOCK_CHECK_DIR ?= $(BUILD)/clock-check
 IDLE_POWER_DIR ?= $(BUILD)/idle-power
@@ -61,3 +61,13 @@ idle-power: $(LAYOUT_DIR)/final.def $(SRAM_LIB_LAYOUT)
 	  --macro-liberty $(SRAM_LIB_LAYOUT) --models $(SRAM_MODEL) --kit $(KIT_VERILOG) \
 	  $(if $(filter final,$(VARIANT)),--define EDC_FINAL) --simulator $(GATE_SIM) --threads 4 \
 	  --limit $(IDLE_POWER_LIMIT) --out $(IDLE_POWER_DIR))
+
+# The read capture registers in shift mode, which the timer leaves unclocked
+# there (scripts/shift_capture.tcl says why), at the slow and fast corners.
+shift-capture: $(LAYOUT_DIR)/final.def $(SRAM_LIB_LAYOUT)
+	@mkdir -p $(BUILD)/shift-capture
+	@status=0; for corner in slow fast; do \
+	  CHECK_CORNER=$$corner LAYOUT_DIR=$(LAYOUT_DIR) openroad -exit -no_splash -threads 2 scripts/shift_capture.tcl \
+	    > $(BUILD)/shift-capture/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|capture)|Error' $(BUILD)/shift-capture/$$corner.log; \
+	done; exit $$status
