@@ -10,7 +10,7 @@ rm -f build/signoff-logs/*.results
 # revision at a time, since a whole run takes most of the machine's memory.
 # A placement that still overflows is routed all the same, so that every later
 # check sees the result; the overflow stands among the routing targets.
-layout_steps="signoff-sources gds views route-check"
+layout_steps="signoff-sources layout gds views route-check"
 check_steps="final-floorplan final-scan-sim final-xcheck final-gating-share clock-check shift-capture idle-power"
 
 step() {
