@@ -245,8 +245,9 @@ delivered netlist.
 
 ``scan_en`` and ``test_mode`` must be held at 0 in functional use. In
 ``test_mode`` the reset synchronizers are bypassed, so the tester drives both
-resets directly and must release them with the clocks stopped, and every SRAM
-is deselected. Scan therefore does not observe the SRAMs or the logic in front
+resets directly. It must assert and release them with both clocks stopped and
+hold them released while either test clock pulses, and the test constraints
+time the block that way. Every SRAM is deselected. Scan therefore does not observe the SRAMs or the logic in front
 of their inputs. The register port can write and read back every copy of the
 central tables (CONTROL selects the copy that reads return), which covers them
 in a functional test.
