@@ -91,9 +91,18 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental {*}[expr {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+set congestion_options {}
+if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
+  set congestion_options -allow_congestion
+}
+global_route -end_incremental {*}$congestion_options
 
 # ROUTE
+# First on top of the old wires, which keeps most nets as the repair timed
+# them. Where that leaves violations after a few rounds, both routes start
+# again on the repaired netlist: on the base revision the first kind kept
+# shorts at the south-east corner of u_bank_b3 after 25 minutes, where a fresh
+# route closed in about 5, though with longer wires on the die-crossing nets.
 set route_options [list \
   -bottom_routing_layer [lindex $signal_layers 0] \
   -top_routing_layer [lindex $signal_layers end] \
@@ -102,8 +111,23 @@ set route_options [list \
 if {[info exists ::env(ROUTE_EXTRA_ARGS)]} {
   lappend route_options {*}$::env(ROUTE_EXTRA_ARGS)
 }
-detailed_route {*}$route_options
+set incremental_route_rounds 10
+detailed_route {*}$route_options -droute_end_iter $incremental_route_rounds
 set violations [detailed_route_num_drvs]
+set fresh_route 0
+if {$violations > 0} {
+  puts "the route on the old wires left $violations violations; routing again from the start"
+  set fresh_route 1
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -congestion_report_file $layout_dir/reports/route_repair_congestion.rpt {*}$congestion_options
+  detailed_route {*}$route_options
+  set violations [detailed_route_num_drvs]
+}
 set antenna_nets [check_antennas -report_file $layout_dir/reports/route_repair_antenna.rpt]
 
 # Extraction drops the router's patches from the database, so the stage is
@@ -121,5 +145,5 @@ foreach corner $corners {
 }
 read_constraints
 set lines [lmap line $before {string map {_ns _before_ns} $line}]
-write_summary route_repair [concat $lines [slack_lines] [list "route_violations $violations" \
+write_summary route_repair [concat $lines [slack_lines] [list "route_violations $violations" "fresh_route $fresh_route" \
   "antenna_nets $antenna_nets"] [area_lines]]
