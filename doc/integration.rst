@@ -37,6 +37,10 @@ The Makefile builds the following views for each revision.
      - EDC slice interface, section Register map, which also gives the
        access rules for table load
 
+The outline is 2166.14 x 1362.72 um, with the core 10.12 um in from the west
+and east edges and 10.88 um in from the north and south edges, and it was
+fixed at RTL freeze for both revisions.
+
 Both revisions deliver the same set of views under the same names. The cell is
 ``edc_slice`` in both, with the same outline, pin names, pin shapes and
 latency, so the chip swaps revisions by replacing the views, with no change to

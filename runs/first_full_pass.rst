@@ -147,9 +147,59 @@ run, so ``drc`` and ``lvs`` stopped; LVS then passed in a run of its own
 * Opening met2 to the clock nets was tried and dropped: the base's tree read
   4.47 ns and 1.21 ns of skew on the global routes, against 4.05 and 0.69 ns.
 
+Pass 3: make signoff
+--------------------
+
+``make signoff`` rebuilt both revisions with the fixes of pass 2 from their
+sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+   * - placement overflow
+     - 2,912
+     - 5,154
+   * - clock tree, slow, placement estimate: insertion / skew (ns)
+     - 3.820 / 0.301
+     - 3.763 / 0.233
+   * - global-route overflow behind the tree; setup WNS slow there (ns)
+     - 3,107; -1.323
+     - 5,973; -0.375
+   * - detailed route
+     - 0 violations
+     - 0 violations in 531 s
+   * - repair on the routed wires: setup WNS slow before, after (ns)
+     - -0.763, -1.219 (route on the old wires left 17 violations after 10
+       rounds, so both routes started again; 929 s)
+     - -0.122, -0.018 (closed on the old wires; 136 s)
+   * - finished: setup WNS / TNS slow, hold WNS fast (ns)
+     - -1.220 / -20.827, +0.023
+     - -0.020 / -0.047, +0.013
+   * - clk insertion / skew, slow (ns); clock-pin slew at typical (ns)
+     - 4.243 / 0.875; 0.155
+     - 4.423 / 1.053; 0.350
+   * - utilization
+     - 41.7%
+     - 45.0%
+
+On the base, the route on the old wires kept shorts at the south-east corner
+of ``u_bank_b3``, so the stage routed again from the start. That route closed,
+but the die-crossing nets from the adder trees' S5 registers to linearizer I
+took longer ways than the repair had timed (a ``buf_8`` driving 0.44 pF), and
+setup fell from -0.76 to -1.22 ns. On the final revision the leaf split gave 8
+nets a buffer, but the new nets took the same detours (0.18 pF on a net of
+eleven flip-flops), and the slowest clock pin read 0.350 ns at typical.
+
+A hook that routes every clock net first within twice its half-perimeter and
+lets leaf nets use met2 was tried on the final placement: the slowest clock
+pin fell to 0.224 ns at typical and the skew to 0.838 ns, but setup fell to
+-0.825 ns, and the clock targets were still missed, so it was not kept.
+
 Not checked
 -----------
 
-* The base revision's layout of pass 2 through sign-off.
-* DRC of the final revision of pass 2.
 * Seeds: every figure is one placement.
+* A second repair round on the base after the new route.

@@ -167,11 +167,54 @@ estimate.
      - 27,133 (0)
      - 5,098, then 5,724
      - 559,717 (52.0%)
+   * - first_full_pass, pass 1, base (frozen core, density 0.60)
+     - routed and extracted, no repair on the routed wires
+     - -0.706
+     - -6.991
+     - +0.110 (ff)
+     - 5,367 placed, 3,529 behind the tree (0)
+     - 0 (router); 4 npc.2 (sign-off)
+     - 549,165 (40.6%)
+   * - first_full_pass, pass 1, final
+     - detailed route, not closed
+     - not timed
+     - not timed
+     - not timed
+     - 7,694 placed, 9,241 behind the tree (0)
+     - 4,339
+     - not read
+   * - first_full_pass, pass 2, final (density 0.50, split gates, port
+       buffers, repair on the routed wires)
+     - routed, repaired, extracted
+     - -0.001 (sign-off +0.164)
+     - -0.001
+     - +0.135 (ff; sign-off +0.127)
+     - 6,500 behind the tree (0)
+     - 0 (router); 8 npc.2 (sign-off)
+     - 617,918 (45.7%)
+   * - first_full_pass, pass 3, base (make signoff)
+     - routed, repaired, routed again, extracted
+     - -1.220
+     - -20.827
+     - +0.023 (ff)
+     - 2,912 placed, 3,107 behind the tree (0)
+     - 0 (router)
+     - 563,732 (41.7%)
+   * - first_full_pass, pass 3, final (make signoff)
+     - routed, repaired, extracted
+     - -0.020
+     - -0.047
+     - +0.013 (ff)
+     - 5,154 placed, 5,973 behind the tree (0)
+     - 0 (router)
+     - 608,716 (45.0%)
 
 The records are "Synthesis size and the choice of NSEG", "Placement at
 NSEG = 16", "Congestion fallback for the register tables", "Readback chain
-trial", the congestion analysis, the local decoding run and "Clock trees and
-routing". The first placed run at
+trial", the congestion analysis, the local decoding run, "Clock trees and
+routing", "Clock insertion delay in the frozen core" and "First full pass in
+the frozen core". The figures of the sign-off runs themselves are in
+``signoff.csv``, written by the sign-off command. The first placed run at
 ``NSEG`` = 32 has no record of its own; its figures come from the
 floorplan's first placement and its reports. From the clock tree on, slacks are on
 propagated clocks, the hold column gives the worse of ss and ff, and the
