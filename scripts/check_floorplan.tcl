@@ -250,16 +250,36 @@ check $in_order "dac_code pins in code order from north to south"
 # either outside those.
 check [expr {$signal_layers eq {met1 met5}}] "flow routes signals on $signal_layers"
 set stray {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [[$shape getTechLayer] getName]
-      if {![$shape isVia] && $layer ni {met1 met2 met3 met4 met5}} {
-        lappend stray [$net getName]
-      }
-    }
+# Signal wires are read from the DEF's NETS section, since the database gives
+# no layer for each segment of a routed wire. The router writes one segment or
+# via a line.
+set channel [open $::env(CHECK_DEF)]
+set section {}
+set net_name {}
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*(SPECIALNETS|NETS)\s} $line -> section]} {
+    continue
   }
+  if {[regexp {^\s*END\s+(SPECIALNETS|NETS)} $line]} {
+    set section {}
+    continue
+  }
+  if {$section ne "NETS"} {
+    continue
+  }
+  if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+    set net_name $name
+  }
+  # A segment has two points or a rectangle; a single point with a via name is
+  # a via, named by its lower layer (li1 under every met1 pin access).
+  if {[regexp {(?:ROUTED|NEW)\s+(\S+)\s+(.*)$} $line -> layer rest]
+      && ([regexp -all {\(} $rest] >= 2 || [string match *RECT* $rest])
+      && $layer ni {met1 met2 met3 met4 met5}} {
+    lappend stray $net_name
+  }
+}
+close $channel
+foreach net [$block getNets] {
   # Via stacks from the rails to met4 land on small met2 and met3 patches.
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -357,9 +377,9 @@ proc crosses_domain {inst domain} {
   return 0
 }
 
-# Repair may put buffers or inverter pairs (bufbuf and bufinv among them)
-# between a flop and the next scan pin, so the search goes through them, and
-# takes only a pin of even inversion.
+# Repair may put buffers, hold delay cells or inverter pairs (bufbuf and bufinv
+# among them) between a flop and the next scan pin, so the search goes through
+# them, and takes only a pin of even inversion.
 proc next_scan_pin {net} {
   set pending [list $net 0]
   set found {}
@@ -380,7 +400,7 @@ proc next_scan_pin {net} {
         if {!$inverted} {
           lappend found $iterm
         }
-      } elseif {[regexp {__(clkbuf|bufbuf|buf|clkinvlp|clkinv|bufinv|inv)_} $master -> kind]} {
+      } elseif {[regexp {__(clkbuf|bufbuf|buf|clkinvlp|clkinv|bufinv|inv|dlygate[0-9a-z]+|dlymetal[0-9a-z]+|clkdlybuf[0-9a-z]+)_} $master -> kind]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet] [expr {[string match *inv* $kind] ? !$inverted : $inverted}]
