@@ -31,3 +31,7 @@ tools-check:
 # The tree builder bounds skew only when asked; 0.4 ns leaves its own reserve
 # for routing within the 0.6 ns target.
 CTS_EXTRA_ARGS = -max_skew 0.4
+
+# The repair on the routed wires takes the router's own repair of routed timing
+# and its trials, which take a round back with its wires (flow/route_repair.tcl).
+ROUTE_REPAIR_HOOK = tools/route_repair.tcl
