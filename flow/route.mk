@@ -1,8 +1,9 @@
 # CLOCK TREE, ROUTING AND VIEWS
 # Stages after detailed placement, each from the one before, in the same folder
 # and with the same content stamps as the placement stages. Options that only
-# one tool takes come from tools/: CTS_EXTRA_ARGS for the tree builder and
-# ROUTE_EXTRA_ARGS for the detailed router. ALLOW_CONGESTION=1 lets a placement
+# one tool takes come from tools/: CTS_EXTRA_ARGS for the tree builder,
+# ROUTE_EXTRA_ARGS for the detailed router and ROUTE_REPAIR_HOOK for the repair
+# on the routed wires. ALLOW_CONGESTION=1 lets a placement
 # that still overflows go through global routing.
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/route_setup.tcl flow/route_settings.tcl flow/route.mk
 ROUTE_FINAL := $(LAYOUT_DIR)/final.def
@@ -11,8 +12,9 @@ ROUTE_VIEWS := $(LAYOUT_DIR)/views
 
 CTS_EXTRA_ARGS ?=
 ROUTE_EXTRA_ARGS ?=
+ROUTE_REPAIR_HOOK ?=
 ALLOW_CONGESTION ?= 0
-export CTS_EXTRA_ARGS ROUTE_EXTRA_ARGS ALLOW_CONGESTION
+export CTS_EXTRA_ARGS ROUTE_EXTRA_ARGS ROUTE_REPAIR_HOOK ALLOW_CONGESTION
 
 .PHONY: cts route gds views route-check
 
@@ -54,9 +56,10 @@ $(LAYOUT_DIR)/9_detail_route.odb: $(LAYOUT_DIR)/9_detail_route.sha256
 	$(call layout_run,9_detail_route,$(LAYOUT_DIR)/8_global_route.odb,detail_route)
 
 # REPAIR ON THE ROUTED WIRES
-# Setup, hold and slew on extracted parasitics, then the touched nets routed again.
+# Setup, hold and slew on extracted parasitics, then the touched nets routed
+# again, in rounds (flow/route_repair.tcl).
 $(LAYOUT_DIR)/10_route_repair.sha256: $(LAYOUT_DIR)/9_detail_route.odb FORCE
-	$(call layout_stamp,$(LAYOUT_DIR)/9_detail_route.sha256 $(ROUTE_COMMON) flow/route_repair.tcl,$(PNR_RUN) $(ROUTE_EXTRA_ARGS) $(ALLOW_CONGESTION))
+	$(call layout_stamp,$(LAYOUT_DIR)/9_detail_route.sha256 $(ROUTE_COMMON) flow/route_repair.tcl $(ROUTE_REPAIR_HOOK),$(PNR_RUN) $(ROUTE_EXTRA_ARGS) $(ALLOW_CONGESTION))
 
 $(LAYOUT_DIR)/10_route_repair.odb: $(LAYOUT_DIR)/10_route_repair.sha256
 	$(call layout_run,10_route_repair,$(LAYOUT_DIR)/9_detail_route.odb,route_repair)

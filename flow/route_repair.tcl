@@ -5,104 +5,170 @@ source [file join [file dirname [info script]] route_setup.tcl]
 # PARASITICS
 # Extracted from the routed wires, with the largest RC at the slow corner and the
 # smallest at the fast one, as sign-off reads them.
-foreach corner $corners {
-  extract_parasitics -ext_model_file [dict get $corner_rc $corner]
-  write_spef $layout_dir/reports/route_repair_$corner.spef
+proc load_parasitics {} {
+  foreach corner $::corners {
+    extract_parasitics -ext_model_file [dict get $::corner_rc $corner]
+    write_spef $::layout_dir/reports/route_repair_$corner.spef
+  }
+  foreach corner $::corners {
+    read_spef -corner $corner $::layout_dir/reports/route_repair_$corner.spef
+  }
+  read_constraints
 }
-foreach corner $corners {
-  read_spef -corner $corner $layout_dir/reports/route_repair_$corner.spef
-}
-read_constraints
-set before [slack_lines]
 
 # LAYERS
 # As for the global route.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment met1-met5 $route_layer_adjustment
 set_global_routing_layer_adjustment met5 $top_layer_adjustment
-
-# REPAIR
-# Slew, load, setup and hold on the extracted wires. The incremental route
-# reroutes only the nets that the repair touched or whose pins moved.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-# scan_en and test_mode are held by case analysis in the functional mode, which
-# keeps repair off their trees, so the case is lifted for the slew repair. On
-# the first routed final revision sign-off found 659 scan enable pins over the
-# slew limit.
-unset_case_analysis [get_ports [list $scan_enable test_mode]]
-repair_design
-set_case_analysis 0 [get_ports [list $scan_enable test_mode]]
-repair_timing -setup
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $route_hold_margin
-
-# CLOCK LEAVES
-# Where the router led a leaf clock net round a crowded area, its registers see
-# a slow edge at typical, where sign-off reads it (up to 0.295 ns in the first
-# routed final revision, against sign-off's 0.150 ns). Each such net gets a buffer at the middle of its
-# sinks, so that the detour drives one input and the sinks hang on a short net.
-set slow_leaves {}
-foreach pin [all_registers -clock_pins] {
-  with_output_to_variable text {report_slews -scenes typical -digits 4 $pin}
-  foreach slew [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
-    if {$slew > $leaf_slew_limit} {
-      dict set slow_leaves [get_full_name [get_nets -of_objects $pin]] 1
-    }
-  }
-}
-foreach net_name [dict keys $slow_leaves] {
-  set sinks {}
-  set x 0.0
-  set y 0.0
-  foreach iterm [[$block findNet $net_name] getITerms] {
-    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      set x [expr {$x + [um $pin_x]}]
-      set y [expr {$y + [um $pin_y]}]
-    }
-  }
-  insert_buffer -buffer_cell $clock_leaf_cell -load_pins $sinks \
-    -location [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]] \
-    -buffer_name clock_leaf -net_name clock_leaf
-}
-puts "clock leaves split: [dict size $slow_leaves]"
-
-# Only new and resized cells are legalized, so that few routed nets move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 set congestion_options {}
 if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
   set congestion_options -allow_congestion
 }
-global_route -end_incremental {*}$congestion_options
+
+# REPAIR
+# Slew, load, setup and hold on the extracted wires, then the incremental global
+# route of the nets that the repair touched or whose pins moved. With timing
+# off, only slow clock leaves are split, and hold repaired behind them.
+proc repair {cluster_size timing} {
+  set masters {}
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  if {$timing} {
+    # scan_en and test_mode are held by case analysis in the functional mode,
+    # which keeps repair off their trees, so the case is lifted for the slew
+    # repair. On the first routed final revision sign-off found 659 scan enable
+    # pins over the slew limit.
+    unset_case_analysis [get_ports [list $::scan_enable test_mode]]
+    repair_design
+    set_case_analysis 0 [get_ports [list $::scan_enable test_mode]]
+    repair_timing -setup
+  }
+  # Hold last, on the clock arrivals behind the split leaves: a split without
+  # it left the final revision 0.033 ns short of hold at the fast corner.
+  split_clock_leaves $cluster_size
+  unset_dont_use $::hold_delay_cells
+  repair_timing -hold -hold_margin $::route_hold_margin
+  set_dont_use $::hold_delay_cells
+
+  # Only new and resized cells are legalized, so that few routed nets move.
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental {*}$::congestion_options
+}
+
+# CLOCK LEAVES
+# Where the router led a leaf clock net round a crowded area, its registers see
+# a slow edge at typical, where sign-off reads it (up to 0.295 ns in the first
+# routed final revision, against sign-off's 0.150 ns). The sinks of each such
+# net are grouped by place, a few to a group, and each group gets a buffer at
+# its middle, so that the detour drives only buffer inputs and the registers
+# hang on short nets. One buffer for a whole net left a net of eleven
+# flip-flops with the same detour behind it (0.18 pF, 0.350 ns at typical).
+# A net still slow in a later round is split again, two sinks to a buffer.
+set leaf_cluster_size 4
+set clock_leaf_cell sky130_fd_sc_hd__clkbuf_4
+
+# Sinks {name x y} in groups of about size, by a few rounds of k-means from
+# sinks spread along x.
+proc cluster_sinks {sinks size} {
+  set count [expr {int(ceil([llength $sinks] / double($size)))}]
+  if {$count <= 1} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index 1 $sinks]
+  set centres {}
+  for {set i 0} {$i < $count} {incr i} {
+    set sink [lindex $sorted [expr {int(($i + 0.5) * [llength $sorted] / $count)}]]
+    lappend centres [lrange $sink 1 2]
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set groups [lrepeat $count {}]
+    foreach sink $sinks {
+      lassign $sink name x y
+      set best 0
+      set best_distance Inf
+      for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $centres $i] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $sink]]
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      set group [lindex $groups $i]
+      if {[llength $group] > 0} {
+        lset centres $i [list [mean [lmap sink $group {lindex $sink 1}]] [mean [lmap sink $group {lindex $sink 2}]]]
+      }
+    }
+  }
+  return [lsearch -all -inline -not -exact $groups {}]
+}
+proc slow_clock_leaves {} {
+  set slow_leaves {}
+  foreach pin [all_registers -clock_pins] {
+    with_output_to_variable text {report_slews -scenes typical -digits 4 $pin}
+    foreach slew [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
+      if {$slew > $::leaf_slew_limit} {
+        dict set slow_leaves [get_full_name [get_nets -of_objects $pin]] 1
+      }
+    }
+  }
+  return $slow_leaves
+}
+
+proc split_clock_leaves {cluster_size} {
+  set slow_leaves [slow_clock_leaves]
+  foreach net_name [dict keys $slow_leaves] {
+    set sinks {}
+    foreach iterm [[$::block findNet $net_name] getITerms] {
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        lappend sinks [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [um $pin_x] [um $pin_y]]
+      }
+    }
+    foreach cluster [cluster_sinks $sinks $cluster_size] {
+      set x [mean [lmap sink $cluster {lindex $sink 1}]]
+      set y [mean [lmap sink $cluster {lindex $sink 2}]]
+      insert_buffer -buffer_cell $::clock_leaf_cell -load_pins [lmap sink $cluster {lindex $sink 0}] \
+        -location [list $x $y] -buffer_name clock_leaf -net_name clock_leaf
+    }
+  }
+  puts "clock leaves split: [dict size $slow_leaves]"
+}
 
 # ROUTE
-# First on top of the old wires, which keeps most nets as the repair timed
-# them. Where that leaves violations after a few rounds, both routes start
-# again on the repaired netlist: on the base revision the first kind kept
-# shorts at the south-east corner of u_bank_b3 after 25 minutes, where a fresh
-# route closed in about 5, though with longer wires on the die-crossing nets.
+# First on top of the old wires, which keeps most nets as the repair timed them.
+# Where that leaves violations after a few rounds, the nets that the report
+# names lose their wires and are routed again among the others; then every
+# wire is routed again on the guides of the incremental global route, which
+# keep the ways that the repair timed. Only if that fails too does the whole
+# route start again. On the base revision the route on the old wires kept
+# shorts at the east mouth of the middle band, between the linearizer regions
+# (x 1,870 to 1,930 um, y 600 to 720 um), and moving the repair's new cells out
+# of there did not clear them; a fresh route closed, but with longer wires on
+# the die-crossing nets, and setup fell from -0.76 to -1.22 ns.
 set route_options [list \
   -bottom_routing_layer [lindex $signal_layers 0] \
   -top_routing_layer [lindex $signal_layers end] \
@@ -111,39 +177,140 @@ set route_options [list \
 if {[info exists ::env(ROUTE_EXTRA_ARGS)]} {
   lappend route_options {*}$::env(ROUTE_EXTRA_ARGS)
 }
-set incremental_route_rounds 10
-detailed_route {*}$route_options -droute_end_iter $incremental_route_rounds
-set violations [detailed_route_num_drvs]
-set fresh_route 0
-if {$violations > 0} {
-  puts "the route on the old wires left $violations violations; routing again from the start"
-  set fresh_route 1
-  foreach net [$block getNets] {
+set route_rounds 10
+
+# Nets named by the violations of the last report.
+proc violation_nets {} {
+  set nets {}
+  set channel [open $::layout_dir/reports/route_repair_drc.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          dict set nets $name 1
+        }
+      }
+    }
+  }
+  close $channel
+  return [dict keys $nets]
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {$net eq "NULL"} {
+      continue
+    }
     set wire [$net getWire]
     if {![$net isSpecial] && $wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -congestion_report_file $layout_dir/reports/route_repair_congestion.rpt {*}$congestion_options
-  detailed_route {*}$route_options
+}
+
+# Routes what a repair changed. Returns the violations left and how the route
+# closed. Where the old wires do not take the change and a hook from tools/ can
+# take a change back (route_repair_undo), the round is undone; else the whole
+# route starts again.
+proc route {} {
+  detailed_route {*}$::route_options -droute_end_iter $::route_rounds
   set violations [detailed_route_num_drvs]
+  set how incremental
+  if {$violations > 0} {
+    set names [violation_nets]
+    puts "rip-up: $violations violations, [llength $names] nets routed again"
+    destroy_wires [lsearch -all -inline -not [lmap name $names {$::block findNet [string map {\\ {}} $name]}] NULL]
+    detailed_route {*}$::route_options -droute_end_iter $::route_rounds
+    set violations [detailed_route_num_drvs]
+    set how rip-up
+  }
+  if {$violations > 0 && [llength [info commands route_repair_undo]] > 0} {
+    puts "the route on the old wires left $violations violations; the round is undone"
+    route_repair_undo
+    set violations 0
+    set how undone
+  } elseif {$violations > 0} {
+    puts "the route on the old wires left $violations violations; routing again from the start"
+    destroy_wires [$::block getNets]
+    global_route -congestion_report_file $::layout_dir/reports/route_repair_congestion.rpt {*}$::congestion_options
+    detailed_route {*}$::route_options
+    set violations [detailed_route_num_drvs]
+    set how fresh
+  }
+  return [list $violations $how]
+}
+
+# ROUNDS
+# A hook from tools/ may bring a router's own repair of routed timing
+# (route_repair_timing, which returns the violations that its route leaves) and
+# a way to take a round back (route_repair_begin, route_repair_keep,
+# route_repair_undo).
+if {[info exists ::env(ROUTE_REPAIR_HOOK)] && $::env(ROUTE_REPAIR_HOOK) ne ""} {
+  source $::env(ROUTE_REPAIR_HOOK)
+}
+proc repair_round {name cluster_size timing} {
+  if {[llength [info commands route_repair_begin]] > 0} {
+    route_repair_begin
+  }
+  repair $cluster_size $timing
+  lassign [route] violations how
+  if {$how ne "undone" && [llength [info commands route_repair_keep]] > 0} {
+    route_repair_keep
+  }
+  # Extraction drops the router's patches from the database, so the stage is
+  # written before it.
+  write_stage 10_route_repair
+  load_parasitics
+  set slow_leaves [dict size [slow_clock_leaves]]
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set design_rules [regexp -all {VIOLATED} $text]
+  lappend ::lines "${name}_route $how" "${name}_route_violations $violations" \
+    [format "%s_slow_wns_ns %.3f" $name [sta::worst_slack -max -corner slow]] \
+    [format "%s_fast_hold_ns %.3f" $name [sta::worst_slack -min -corner fast]] \
+    "${name}_slow_clock_leaves $slow_leaves" "${name}_design_rule_violations $design_rules"
+  return [list $violations $how]
+}
+
+proc clean {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  return [expr {[sta::worst_slack -max -corner slow] >= 0 && [sta::worst_slack -min -corner fast] >= 0
+    && [dict size [slow_clock_leaves]] == 0 && ![regexp {VIOLATED} $text]}]
+}
+
+load_parasitics
+set before [slack_lines]
+set lines [lmap line $before {string map {_ns _before_ns} $line}]
+
+# First the repair and leaf split above.
+lassign [repair_round round1 $leaf_cluster_size 1] violations how
+if {$violations == 0 && ![clean]} {
+  if {[llength [info commands route_repair_timing]] > 0} {
+    # Then the router's own repair of routed timing, which takes back what
+    # its route does not close.
+    set violations [route_repair_timing]
+    set how hook
+    write_stage 10_route_repair
+    load_parasitics
+    lappend lines [format "hook_slow_wns_ns %.3f" [sta::worst_slack -max -corner slow]] \
+      [format "hook_fast_hold_ns %.3f" [sta::worst_slack -min -corner fast]]
+    # And the leaves that are still slow, two sinks to a buffer, with the
+    # router's repair once more if that leaves anything.
+    if {[dict size [slow_clock_leaves]] > 0} {
+      lassign [repair_round leaves [expr {$leaf_cluster_size / 2}] 0] violations how
+      if {$violations == 0 && ![clean]} {
+        set violations [route_repair_timing]
+        set how hook
+        write_stage 10_route_repair
+        load_parasitics
+      }
+    }
+  } else {
+    lassign [repair_round round2 [expr {$leaf_cluster_size / 2}] 1] violations how
+  }
 }
 set antenna_nets [check_antennas -report_file $layout_dir/reports/route_repair_antenna.rpt]
 
-# Extraction drops the router's patches from the database, so the stage is
-# written first.
-write_stage 10_route_repair
-
 # FIGURES
 # Slack before the repair, on the routed wires, and after it, on the new ones.
-foreach corner $corners {
-  extract_parasitics -ext_model_file [dict get $corner_rc $corner]
-  write_spef $layout_dir/reports/route_repair_$corner.spef
-}
-foreach corner $corners {
-  read_spef -corner $corner $layout_dir/reports/route_repair_$corner.spef
-}
-read_constraints
-set lines [lmap line $before {string map {_ns _before_ns} $line}]
-write_summary route_repair [concat $lines [slack_lines] [list "route_violations $violations" "fresh_route $fresh_route" \
+write_summary route_repair [concat $lines [slack_lines] [list "route_violations $violations" "route $how" \
   "antenna_nets $antenna_nets"] [area_lines]]
