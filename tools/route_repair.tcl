@@ -19,12 +19,13 @@ proc route_repair_undo {} {
 # corner's extraction, then hold again on the fast corner's, since it extracts
 # one corner at a time. It routes each round and takes back the cells round any
 # violation that its route leaves. Scan enable and test mode, held by case
-# analysis, are buffered too (-case_ports). Returns the violations left.
+# analysis, are buffered too (-case_ports), and slew keeps the flow's margin.
+# Returns the violations left.
 proc route_repair_timing {} {
   unset_dont_use $::hold_delay_cells
   repair_routed_timing -hold_margin $::route_hold_margin \
     -extract_args [list -ext_model_file [dict get $::corner_rc slow]] \
-    -design_args {-case_ports} -route_args $::route_options
+    -design_args [list -case_ports -slew_margin $::route_slew_margin] -route_args $::route_options
   repair_routed_timing -hold_margin $::route_hold_margin -skip_design \
     -extract_args [list -ext_model_file [dict get $::corner_rc fast]] \
     -route_args $::route_options
