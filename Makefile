@@ -134,7 +134,7 @@ SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_CORES ?= 12
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 
-.PHONY: signoff signoff-run signoff-sources final-floorplan final-scan-sim final-xcheck final-gating-share
+.PHONY: signoff signoff-run signoff-sources final-floorplan final-scan-sim final-xcheck final-gating-share routed-picture
 
 signoff:
 	scripts/signoff.sh
@@ -143,6 +143,14 @@ signoff-run: $(ROUTE_GDS) macro-views
 	@mkdir -p $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_DIR) \
 	  > $(BUILD)/signoff.txt 2>&1; status=$$?; tail -n 60 $(BUILD)/signoff.txt; exit $$status
+
+# A picture of the routed layout, drawn from its DEF as for the placed one;
+# runs/layout_final.png is a copy of the final revision's.
+routed-picture: $(ROUTE_FINAL)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTE_FINAL) PICTURE_PNG=$(LAYOUT_DIR)/layout_routed.png \
+	  SRAM_LEF_LAYOUT=$(LAYOUT_SRAM_LEF) SRAM_LIB_LAYOUT=$(LAYOUT_SRAM_LIB) \
+	  openroad -threads $(THREADS) -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture_routed.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/picture_routed.log; exit 1; }
 
 # The IR-drop sources follow the floorplan; the committed copy must match it.
 signoff-sources: $(LAYOUT_DIR)/1_floorplan.odb

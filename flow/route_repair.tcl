@@ -43,7 +43,7 @@ proc repair {cluster_size timing} {
     # repair. On the first routed final revision sign-off found 659 scan enable
     # pins over the slew limit.
     unset_case_analysis [get_ports [list $::scan_enable test_mode]]
-    repair_design
+    repair_design -slew_margin $::route_slew_margin
     set_case_analysis 0 [get_ports [list $::scan_enable test_mode]]
     repair_timing -setup
   }
@@ -80,9 +80,9 @@ proc repair {cluster_size timing} {
 # its middle, so that the detour drives only buffer inputs and the registers
 # hang on short nets. One buffer for a whole net left a net of eleven
 # flip-flops with the same detour behind it (0.18 pF, 0.350 ns at typical).
-# A net still slow in a later round is split again, two sinks to a buffer.
+# A net still slow in a later round is split again, two sinks to a buffer, and
+# then one.
 set leaf_cluster_size 4
-set clock_leaf_cell sky130_fd_sc_hd__clkbuf_4
 
 # Sinks {name x y} in groups of about size, by a few rounds of k-means from
 # sinks spread along x.
@@ -293,16 +293,18 @@ if {$violations == 0 && ![clean]} {
     load_parasitics
     lappend lines [format "hook_slow_wns_ns %.3f" [sta::worst_slack -max -corner slow]] \
       [format "hook_fast_hold_ns %.3f" [sta::worst_slack -min -corner fast]]
-    # And the leaves that are still slow, two sinks to a buffer, with the
-    # router's repair once more if that leaves anything.
-    if {[dict size [slow_clock_leaves]] > 0} {
-      lassign [repair_round leaves [expr {$leaf_cluster_size / 2}] 0] violations how
-      if {$violations == 0 && ![clean]} {
-        set violations [route_repair_timing]
-        set how hook
-        write_stage 10_route_repair
-        load_parasitics
+    # And the leaves that are still slow, two sinks to a buffer and then one,
+    # with the router's repair once more if that leaves anything.
+    foreach size [list [expr {$leaf_cluster_size / 2}] 1] {
+      if {$violations == 0 && [dict size [slow_clock_leaves]] > 0} {
+        lassign [repair_round leaves$size $size 0] violations how
       }
+    }
+    if {$violations == 0 && ![clean]} {
+      set violations [route_repair_timing]
+      set how hook
+      write_stage 10_route_repair
+      load_parasitics
     }
   } else {
     lassign [repair_round round2 [expr {$leaf_cluster_size / 2}] 1] violations how

@@ -26,9 +26,14 @@ set tree_slew 0.24
 set tree_root_buffer sky130_fd_sc_hd__clkbuf_16
 
 # A leaf clock net whose registers see more than this slew at typical behind the
-# router is split by a buffer.
+# router is split by buffers.
 set leaf_slew_limit 0.14
-set clock_leaf_cell sky130_fd_sc_hd__clkbuf_8
+set clock_leaf_cell sky130_fd_sc_hd__clkbuf_4
+
+# Share of each slew limit, in percent, that the repair on the routed wires keeps
+# in hand: without one, sign-off found 2 pins up to 0.004 ns (base) and 9 pins up
+# to 0.036 ns (final) over the 0.75 ns limit at the slow corner.
+set route_slew_margin 5
 
 # The cell that lengthens the axi_clk tree at its root and delays the SRAM clock
 # pins, about 0.2 ns at the slow corner.
