@@ -198,8 +198,208 @@ lets leaf nets use met2 was tried on the final placement: the slowest clock
 pin fell to 0.224 ns at typical and the skew to 0.838 ns, but setup fell to
 -0.825 ns, and the clock targets were still missed, so it was not kept.
 
+Sign-off of pass 3
+~~~~~~~~~~~~~~~~~~
+
+``make signoff`` then ran the sign-off command in full on both revisions and
+the own checks (build of commit "Give the integrator the frozen outline, and
+add the passes of the frozen core to the runs", rerun from a clean build
+folder at 7 threads, which gave the figures above again to the last digit).
+
+Base, 26 passed, failed ``slack``, ``electrical`` and ``clocks``:
+
+.. code-block:: text
+
+   fail setup/func/ss_100C_1v60: -0.99744 ns (at least 0), u_tree3.g_field[2].sum_q[7]$_DFF_P_/Q to u_lin_q.g_lane[6].low_product[14]$_DFF_P_/D; 36 of 14497 endpoints miss, by 12.64 ns in all
+   fail slew/func/ss_100C_1v60: 245 pins over; worst rebuffer7987/A 4.173 ns (at most 0.75), rebuffer7985/A 4.08 ns (at most 0.75)
+   fail capacitance/func/tt_025C_1v80: 2 pins over; worst rebuffer7986/Y 533 fF (at most 331.4), u_bank_b2.u_sram.u_macro/dout0[4] 48.37 fF (at most 27.56)
+   fail slew/func/tt_025C_1v80: 155.3 ps (at most 150), u_tails.g_half[1].g_lane[4].sum_q[16]$_DFF_P_/CLK; 18 of 6874 pins over
+
+Final, 27 passed (setup +0.124 ns, hold +0.004 ns), failed ``electrical`` and
+``clocks``:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 22 pins over; worst antbuf23388/A 1.205 ns (at most 0.75), ANTENNA_152/DIODE 1.205 ns (at most 0.75)
+   fail slew/func/tt_025C_1v80: 350.12 ps (at most 150), u_lin_q.g_copy[0].g_slice[16].g_entry[14].stored$_DFF_P_/CLK; 81 of 7198 pins over
+
+DRC, LVS, antennas, IR drop, power (167.62 and 172.93 mW), equivalence,
+gate-level simulation, bench, mutants and coverage passed on both. The own
+checks: idle standard-cell power 6.87% of full load on the final revision with
+no SRAM port selected while squelched, shift timing of the capture registers,
+scan shift, four-state reset and gated share passed; the clock check failed
+on both (``clk`` 4.244 / 0.877 ns and 4.422 / 1.053 ns at slow, ``axi_clk``
+3.918 and 3.773 ns); the floorplan check of the routed base stopped with an
+error at its wire-layer test, which asked the database for the layer of each
+segment. It now reads them from the DEF and follows the scan chains through
+the hold delay cells that repair put before scan data pins; it passes the
+routed base with 105 checks and fails on a copy with one met2 segment moved
+to li1.
+
+Diagnosis:
+
+* Base setup and slew: the route that started again from the start was never
+  repaired. 245 pins over the slew limit sit on the die-crossing nets that it
+  took round, and the same nets carry the setup misses.
+* The violations that stopped the route on the old wires stand at the east
+  mouth of the middle band, between the two linearizer regions (x 1,870 to
+  1,930 um, y 600 to 720 um). The global route of stage 8 already had its
+  worst horizontal overflow there (30 wires on 22 tracks a cell), and the
+  incremental global route of the repair left 888 of overflow in the same
+  place.
+* Final slew at the slow corner: the router's antenna repair put a repeater
+  (``antbuf23388``) on a long net behind the last repair, and nothing sized
+  its driver.
+* Clock-pin slew at typical: split leaf nets still went round the crowded
+  east column behind their one buffer.
+
+Trials on the pass-3 routed databases (4 threads, so not the figures of a
+make run):
+
+* Ripping up the nets that the violation report names, then also every net
+  with a pin within 5 um of a violation, took the base's 17 violations to 10
+  and then to between 20 and 80, round after round.
+* New global routes for the named nets made it 25.
+* Moving the repair's new cells out of 20 um round the violations (17
+  blockages, 28 nets routed again) left 22.
+* Routing every wire again on the same guides stayed at about 24.
+* The router's own repair of routed timing, which puts back the cells round
+  any violation that its route leaves, took the base from -0.763 to +0.091 ns
+  of setup in 119 s with a clean route and no pin over a limit; its hold repair
+  on the fast corner's extraction then mended the -0.043 ns of hold in 4 s. On
+  the final revision its rounds were all taken back (setup -0.122 ns stayed).
+* The router's clock-tree repair on the routed final revision was taken back
+  when it judged by timing; without timing it brought the ``clk`` skew from
+  1.436 to 1.005 ns and insertion from 4.805 to 4.607 ns at slow, for setup of
+  -0.262 ns. It is not in the flow.
+
+The repair stage now runs in rounds (``flow/route_repair.tcl``): the flow's own
+repair, the leaf split by groups of about four sinks and hold last, routed on
+the old wires with one rip-up of the named nets; a round that does not close
+is taken back with its wires where the tool layer allows it, else routed from
+the start; then the router's repair of routed timing and a round for leaves
+that are still slow. On the pass-3 databases at 7 threads: base setup +0.090
+ns, fast hold +0.057 ns, no slow leaf; final setup +0.014 ns, fast hold +0.136
+ns, slowest clock pin 0.144 ns at typical, but ``clk`` insertion 4.805 ns and
+skew 1.436 ns at slow, since the groups' buffers add a stage on the latest
+leaves.
+
+Pass 4: repair in rounds
+------------------------
+
+``make signoff`` on commit "Repair the routed layout in rounds that undo or
+reroute, split slow clock leaves by sink groups, and hold after the split"
+(stages 1 to 9 gave the figures of pass 3 again).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+   * - repair on the routed wires: how the rounds ended
+     - own round undone (27 violations left on the old wires); router's
+       repair kept setup +0.091 ns; leaf round routed on the old wires; 594 s
+     - own round routed on the old wires (-0.005 ns); router's repair
+       +0.014 ns; leaf round routed on the old wires; 277 s
+   * - finished: setup WNS slow, hold WNS fast (ns), flow's extraction
+     - +0.090, +0.140
+     - +0.014, +0.136
+   * - clk insertion / skew, slow (ns); clock-pin slew at typical (ns)
+     - 4.178 / 0.815; 0.141
+     - 4.805 / 1.435; 0.152
+   * - utilization
+     - 41.7%
+     - 45.1%
+   * - sign-off: passed, failed
+     - 28; ``electrical``
+     - 28; ``electrical``
+   * - sign-off: setup, hold (ns); power (mW); IR drop VDD / VSS
+     - +0.146, +0.133; 166.78; 1.24% / 1.27%
+     - +0.135, +0.127; 172.92; 1.27% / 1.30%
+   * - sign-off: slowest clock pin at typical (limit 150 ps)
+     - 139.87 ps
+     - 143.33 ps
+
+.. code-block:: text
+
+   base:  fail slew/func/ss_100C_1v60: 2 pins over; worst rebuffer8613/A 0.7542 ns (at most 0.75), load_slew2330/X 0.7526 ns (at most 0.75)
+   final: fail slew/func/ss_100C_1v60: 9 pins over; worst rebuffer13348/A 0.7864 ns (at most 0.75), rebuffer7975/A 0.7835 ns (at most 0.75)
+
+Setup, hold and clock-pin slew passed on both, in every mode and at every
+corner. The only misses were pins just over the slew limit at the slow corner,
+on nets that the last repair left with no margin. The own clock check still
+fails on both (``clk`` 4.178 ns and 0.815 ns, 4.805 ns and 1.435 ns at slow);
+the final revision's skew grew by 0.38 ns over pass 3, since the group buffers
+of the split leaves add a stage to the latest sinks. The other own checks
+passed.
+
+Fix for the next pass: the repair behind the router keeps 5% of each slew
+limit in hand (its own slew repair and the router's), and a leaf net that is
+still slow after the two-sink split gets a buffer for each sink.
+
+Pass 5: slew margin
+-------------------
+
+``make signoff`` on commit "Keep 5% of the slew limit in hand behind the
+router, split leaves still slow down to one sink a buffer, and draw the routed
+layout in make signoff". These are the figures of the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+   * - repair on the routed wires: how the rounds ended
+     - own round undone; router's repair +0.044 ns; leaf round on the old
+       wires
+     - own round on the old wires (+0.001 ns); router's repair +0.013 ns;
+       leaf round on the old wires
+   * - finished: setup WNS slow, hold WNS fast (ns), flow's extraction
+     - +0.044, +0.139
+     - +0.013, +0.136
+   * - own clock check, slow: ``clk`` insertion / skew, ``axi_clk`` insertion
+       (ns)
+     - 4.177 / 0.815, 3.895
+     - 4.769 / 1.400 (skew 0.752 at typical), 3.773
+   * - utilization
+     - 41.7%
+     - 45.1%
+   * - sign-off: passed, failed
+     - 28; ``electrical``
+     - 28; ``electrical``
+   * - sign-off: setup, hold (ns); power (mW); IR drop VDD / VSS
+     - +0.064, +0.132; 166.77; 1.24% / 1.27%
+     - +0.135, +0.128; 172.89; 1.27% / 1.30%
+   * - sign-off: slowest clock pin at typical (limit 150 ps)
+     - 140.49 ps
+     - 143.44 ps
+   * - own checks: idle standard-cell power, gated flip-flops
+     - 7.67%, 99.33%
+     - 6.88%, 99.36%
+
+.. code-block:: text
+
+   base:  fail slew/func/ss_100C_1v60: 2 pins over; worst rebuffer8613/A 0.7542 ns (at most 0.75), load_slew2330/X 0.7526 ns (at most 0.75)
+   final: fail slew/func/ss_100C_1v60: 6 pins over; worst rebuffer13348/A 0.7968 ns (at most 0.75), _37231_/B 0.7828 ns (at most 0.75)
+
+The margin did not reach these pins: the flow's own extraction sees none of
+them over even 95% of the limit. On the final revision, read in the layout
+tool with each extraction, the net into ``_37231_/B`` (``net6683``, driven by
+a ``buf_2`` 193 um away) has 0.069 pF of wire and a slew of 0.547 ns by the
+flow's extraction, and 0.100 pF and 0.783 ns by sign-off's SPEF. Sign-off also
+gives each via cut the resistance of the kit's Magic technology file (mcon
+9.3, via 4.5, via2 and via3 3.41, via4 0.38 ohm), which the technology LEF
+lacks; with those set, the flow read 0.680 ns at ``rebuffer13348/A`` (sign-off
+0.793 ns), but ``net6683`` stayed at 0.069 pF, and neither coupling reach nor
+context depth changed it. The cut resistances are not in the flow yet, and no
+run has tried them. Clock-pin slew at typical now passes sign-off on both
+revisions, and the other own checks passed.
+
 Not checked
 -----------
 
 * Seeds: every figure is one placement.
-* A second repair round on the base after the new route.
+* A second repair round on the base after the new route (pass 3); from pass 4
+  on a round that does not close is taken back instead.

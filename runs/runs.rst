@@ -208,6 +208,42 @@ estimate.
      - 5,154 placed, 5,973 behind the tree (0)
      - 0 (router)
      - 608,716 (45.0%)
+   * - first_full_pass, pass 4, base (make signoff)
+     - routed, own round undone, router's repair, leaf round, extracted;
+       sign-off 28 passed, electrical failed
+     - +0.090 (sign-off +0.146)
+     - 0.000
+     - +0.140 (ff; sign-off +0.133)
+     - 2,912 placed, 3,107 behind the tree (0)
+     - 0 (router and sign-off)
+     - 563,686 (41.7%)
+   * - first_full_pass, pass 4, final (make signoff)
+     - routed, own round, router's repair, leaf round, extracted;
+       sign-off 28 passed, electrical failed
+     - +0.014 (sign-off +0.135)
+     - 0.000
+     - +0.136 (ff; sign-off +0.127)
+     - 5,154 placed, 5,973 behind the tree (0)
+     - 0 (router and sign-off)
+     - 609,082 (45.1%)
+   * - first_full_pass, pass 5, base (make signoff)
+     - routed, own round undone, router's repair, leaf round, extracted;
+       sign-off 28 passed, electrical failed
+     - +0.044 (sign-off +0.064)
+     - 0.000
+     - +0.139 (ff; sign-off +0.132)
+     - 2,912 placed, 3,107 behind the tree (0)
+     - 0 (router and sign-off)
+     - 563,626 (41.7%)
+   * - first_full_pass, pass 5, final (make signoff)
+     - routed, own round, router's repair, leaf round, extracted;
+       sign-off 28 passed, electrical failed
+     - +0.013 (sign-off +0.135)
+     - 0.000
+     - +0.136 (ff; sign-off +0.128)
+     - 5,154 placed, 5,973 behind the tree (0)
+     - 0 (router and sign-off)
+     - 609,164 (45.1%)
 
 The records are "Synthesis size and the choice of NSEG", "Placement at
 NSEG = 16", "Congestion fallback for the register tables", "Readback chain
