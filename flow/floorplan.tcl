@@ -89,6 +89,25 @@ for {set column 0} {$column < 3} {incr column} {
   }
 }
 
+# MOUTH
+# Soft blockage over the east end of the middle band, where the band's
+# horizontal wires meet the east column.
+set east_edge [lindex $macro_columns 3 1]
+set mouth [odb::dbBlockage_create $block [dbu [expr {$east_edge - 200.0}]] [dbu $middle_y0] [dbu $east_edge] [dbu $middle_y1]]
+$mouth setSoft
+
+# CHANNEL MOUTHS
+# Soft blockages over the outer end of each channel half, where the channel's
+# wires turn into the band.
+for {set column 0} {$column < 3} {incr column} {
+  set x0 [lindex $macro_columns $column 1]
+  set x1 [lindex $macro_columns [expr {$column + 1}] 0]
+  set south_mouth [odb::dbBlockage_create $block [dbu $x0] [dbu $south_y] [dbu $x1] [dbu [expr {$south_y + 90.0}]]]
+  $south_mouth setSoft
+  set north_mouth [odb::dbBlockage_create $block [dbu $x0] [dbu [expr {$north_y + $macro_height - 90.0}]] [dbu $x1] [dbu [expr {$north_y + $macro_height}]]]
+  $north_mouth setSoft
+}
+
 # PINS
 # Pins are centred on a line along one edge, at a fixed pitch, in list order.
 proc place_pin_line {pins layer edge center pitch} {

@@ -192,16 +192,27 @@ dict for {unit place} $unit_regions {
   }
   lassign $edges x0 x1
   set row_box [[dict get $sram_insts [lindex [dict get $macro_rows $row] 0]] getBBox]
+  set row_east [[[dict get $sram_insts [lindex [dict get $macro_rows $row] end]] getBBox] xMax]
+  set boxes {}
   if {$row eq "north"} {
-    set y0 [expr {$reach eq "band" ? [$row_box yMax] : $middle_y}]
-    set box [list $x0 $y0 $x1 [$core_box yMax]]
+    set y0 [expr {$reach eq "half" ? $middle_y : [$row_box yMax]}]
+    lappend boxes [list $x0 $y0 $x1 [$core_box yMax]]
+    if {$reach eq "column"} {
+      lappend boxes [list $row_east $middle_y $x1 [$row_box yMax]]
+    }
   } else {
-    set y1 [expr {$reach eq "band" ? [$row_box yMin] : $middle_y}]
-    set box [list $x0 [$core_box yMin] $x1 $y1]
+    set y1 [expr {$reach eq "half" ? $middle_y : [$row_box yMin]}]
+    lappend boxes [list $x0 [$core_box yMin] $x1 $y1]
+    if {$reach eq "column"} {
+      lappend boxes [list $row_east [$row_box yMin] $x1 $middle_y]
+    }
   }
   set name [string map {. _ [ _ ] {}} $unit]
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region {*}$box
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set box [lindex $boxes 0]
   set group [odb::dbGroup_create $region $name]
   set area 0.0
   foreach inst [dict get $members $unit] {
@@ -216,11 +227,15 @@ dict for {unit place} $unit_regions {
 # conb_1 beside some cells breaks the well rules, so it keeps a site free on each
 # side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# The placer judges routes on the layers and capacity of the congestion report.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment met1-met5 $route_layer_adjustment
+set_global_routing_layer_adjustment met5 $top_layer_adjustment
 global_placement -density $place_density
 
-# The regions and the channel density limits steer global placement only.
-# Repair buffers join no region, and the legalizer takes a partial blockage for
-# a full one, over the taps too.
+# The regions steer this global placement only, since repair buffers join no
+# region. The channel density limits stay for the second placement after the
+# repair (detailed placement stage).
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {
     $group removeInst $inst
@@ -229,11 +244,6 @@ foreach group [$block getGroups] {
 }
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
-}
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0} {
-    odb::dbBlockage_destroy $blockage
-  }
 }
 
 write_stage 3_global_place

@@ -57,7 +57,11 @@ set south_pin_margin 60.0
 # POWER GRID
 set rail_width 0.48
 set met4_width 1.6
-set met4_per_column 8
+# met4 strap pairs between two channel centres. Each strap's via stacks down to
+# the rails take met2 and met3 tracks at every row, and two thirds of the
+# placed base's horizontal overflow lay within one gcell of a strap at eight
+# pairs; four pairs keep the placed IR estimate under 1%.
+set met4_per_column 4
 set met5_width 3.2
 set met5_pitch 100.0
 set met5_row_pitch 240.0
@@ -73,11 +77,14 @@ set place_density 0.50
 # During global placement each unit below is held to a box between the west
 # edges of two macro columns (counted from 0 at the west, 4 for the core's east
 # edge). A box reaches from the core edge on its row's side to the middle of the
-# middle band (half) or to the macro row (band). No other cell may be placed in
-# a box.
+# middle band (half) or to the macro row (band); a column box reaches to the
+# macro row and adds the east column beyond the row's last macro up to the
+# middle of the middle band, so that the unit keeps out of the middle band,
+# whose east end carries all the band's wires into the east column. No other
+# cell may be placed in a box.
 set unit_regions {
-  u_lin_i {north 3 4 half}
-  u_lin_q {south 3 4 half}
+  u_lin_i {north 3 4 column}
+  u_lin_q {south 3 4 column}
   u_tails.g_half[0] {north 0 2 band}
   u_tails.g_half[1] {south 0 3 band}
 }
