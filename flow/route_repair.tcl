@@ -122,9 +122,17 @@ proc cluster_sinks {sinks size} {
   }
   return [lsearch -all -inline -not -exact $groups {}]
 }
+# Clock gates' clock pins count with the registers', as in the final report:
+# after the placement for routes the slowest edge at typical was at a gate.
 proc slow_clock_leaves {} {
   set slow_leaves {}
-  foreach pin [all_registers -clock_pins] {
+  set clock_pins [all_registers -clock_pins]
+  foreach inst [$::block getInsts] {
+    if {[regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
+      lappend clock_pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  foreach pin $clock_pins {
     with_output_to_variable text {report_slews -scenes typical -digits 4 $pin}
     foreach slew [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
       if {$slew > $::leaf_slew_limit} {
