@@ -244,12 +244,48 @@ estimate.
      - 5,154 placed, 5,973 behind the tree (0)
      - 0 (router and sign-off)
      - 609,164 (45.1%)
+   * - placement_routes, base (make layout, seed 1)
+     - detailed placement, placed again for routes after the design-rule
+       repair
+     - +0.240
+     - 0.000
+     - +0.082
+     - 147 (0)
+     - not run
+     - 504,320 (37.3%)
+   * - placement_routes, final (make layout, seed 1)
+     - detailed placement, placed again for routes after the design-rule
+       repair
+     - +0.150
+     - 0.000
+     - +0.078
+     - 2,351 (0)
+     - not run
+     - 547,215 (40.5%)
+   * - placement_routes, pass 6, base (make signoff)
+     - routed, own round, leaf round, extracted; sign-off: all but clocks
+       (port skew) passed
+     - +0.015 (sign-off +0.129)
+     - 0.000
+     - +0.140 (ff; sign-off +0.130)
+     - 147 placed, 1,091 behind the tree (0)
+     - 0 (router and sign-off)
+     - 575,611 (42.6%)
+   * - placement_routes, pass 6, final (make signoff)
+     - routed, own round, leaf rounds, extracted; sign-off: all but clocks
+       (port skew) passed
+     - -0.058 (sign-off +0.060)
+     - -0.084 (sign-off 0.000)
+     - +0.128 (ff; sign-off +0.110)
+     - 2,351 placed, 2,315 behind the tree (0)
+     - 0 (router and sign-off)
+     - 630,279 (46.6%)
 
 The records are "Synthesis size and the choice of NSEG", "Placement at
 NSEG = 16", "Congestion fallback for the register tables", "Readback chain
 trial", the congestion analysis, the local decoding run, "Clock trees and
-routing", "Clock insertion delay in the frozen core" and "First full pass in
-the frozen core". The figures of the sign-off runs themselves are in
+routing", "Clock insertion delay in the frozen core", "First full pass in
+the frozen core" and "Placement for routes in the frozen core". The figures of the sign-off runs themselves are in
 ``signoff.csv``, written by the sign-off command. The first placed run at
 ``NSEG`` = 32 has no record of its own; its figures come from the
 floorplan's first placement and its reports. From the clock tree on, slacks are on

@@ -1,0 +1,319 @@
+Placement for routes in the frozen core
+=======================================
+
+The frozen core still overflowed after placement: the congestion report's
+global route lacked 2,912 tracks on the placed base and 5,154 on the final
+revision (pass 5 of "First full pass in the frozen core"). Detailed routing
+closed all the same, but the target is zero overflow on the placed base. This
+record gives what we read in the congestion reports, every trial that we ran,
+and the change that was kept.
+
+How the trials ran
+------------------
+
+Each trial ran stages 1 to 6 of the layout flow (floorplan to the placed
+reports) on the committed netlists, with the change made in a copy of the flow
+scripts outside the repository; those copies are not kept, and the change of
+each trial is described below. The layout tool gives the same result at any
+thread count for one seed (seed 1 at 2, 4 and 7 threads). The global
+placement's seed changes the result a great deal, so every trial that looked
+useful was judged over several seeds (1 to 4, some to 6 or 11). Overflow is
+the congestion report's figure (20% of met1 to met4 held back, none of met5),
+on the placed base unless the final revision is named; slack is the placed
+worst setup slack at ss.
+
+What the reports showed
+-----------------------
+
+On the committed flow (seed 1) the overflow was spread thinly, at most 4
+tracks on a gcell edge in 1,839 gcells, and lay in four places:
+
+* Channel 2 north, vertical (646 tracks): the register file stands above the
+  channel by the AXI pins, so its write data to all banks and its read-back,
+  the first tree level of six trees on its way to the second level in the
+  north band and the SRAM read buses all run in the lower half of the channel.
+* The east end of the middle band, horizontal (653 tracks): both linearizer
+  boxes reached into the middle band, and their cells there (table copy 0 of
+  the I rail, lane 5 of the Q rail) sent every wire through the band's 80 um
+  mouth into the east column.
+* The south band (724 tracks) and the mouth of channel 3 south (195 tracks,
+  vertical), where the Q tail half, the second tree level of the Q rail and the
+  Q linearizer meet.
+* The east column, at 58% cell density after the repair against 8% in the
+  west column and about 21% in the channels.
+
+The first global placement saw none of this. It spread 337,000 um2 of cells
+before the repair added buffers and larger cells (483,000 um2 once legal), and
+before the high-fanout nets (span bits, up to 351 pins) were buffered, so its
+own route estimate put the worst 1% of gcells at about 15 times the capacity
+and made no useful room. After the repair its estimate was 1.2 to 1.5 times.
+
+Of the horizontal overflow that remained after the first changes, 62 to 67%
+lay within one gcell (6.9 um) of a met4 strap, where an even spread would put
+45%: the strap's via stacks down to the met1 rails take met2 and met3 tracks
+at every row.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Placed overflow by seed
+     - Outcome
+   * - placer given the routing layers and capacity of the congestion report
+       (trial A)
+     - 2,582, 4,296, 4,389, 3,180 (committed flow, seed 1: 2,912)
+     - kept; also shows the seed spread of the committed flow
+   * - A with routability-driven placement
+     - 11,527
+     - cells packed up to 0.99 density
+   * - A with setup repair on failing paths only
+     - 3,773; slack -1.749 ns
+     - the repair's sizing is needed
+   * - A with timing-driven placement
+     - 20,248
+     - as in earlier records
+   * - A with the linearizer boxes out of the middle band
+     - 3,332
+     - east column and south band filled up; kept later with the second
+       placement
+   * - macro rows moved north by 27.6, 13.8 and 6.9 um
+     - 3,536, 6,089, 3,772
+     - overflow moved between the bands
+   * - 150 rounds of the global router in place of 50, on A
+     - 2,372
+     - no measure change; the router is not the limit
+   * - A, placed again from where the cells stand after both repairs, no
+       boxes
+     - 1,266; slack -5.186 ns
+     - the placement after the setup repair undoes it
+   * - placed again after the design-rule repair, unit boxes kept
+       (plain, timing-driven)
+     - 11,108; 27,551
+     - the route estimate inside the boxes was no guide
+   * - placed again after the design-rule repair, timing-driven, no boxes
+     - 3,890
+     -
+   * - placed again after the design-rule repair and before the setup repair,
+       no boxes (trial M)
+     - 1,300, 1,835, 1,834, 920; slack +0.24 to +0.27 ns
+     - kept: about 2.5 times less than A over four seeds
+   * - M with the linearizer boxes out of the middle band (N)
+     - 1,162, 1,591, 1,489, 1,477
+     - kept with O
+   * - N with a soft blockage over the east 200 um of the middle band (O)
+     - 897, 1,237, 878, 3,513
+     - kept: the east mouth went from 653 tracks to 32
+   * - O with soft blockages over the outer 90 um of each channel half (P)
+     - 320, 1,697, 1,180, 666
+     - kept: the channel 3 south mouth cleared on most seeds
+   * - P with the channel density limits kept through the second placement (Q)
+     - 761, 1,080, 259, 1,060; final 3,719
+     - kept
+   * - Q with routability-driven placement at most 0.70 dense
+     - 1,971, 1,080, 1,074, 2,264
+     -
+   * - Q at density 0.45 in the second placement (S1)
+     - 997, 163, 285, 1,505; final 14,850
+     - the final revision has too little room at 0.45
+   * - Q without the unit boxes
+     - 19,151, 19,457, 20,901, 18,397
+     - the boxes are still needed in the first placement
+   * - S1 with the middle band held to 25% density
+     - 5,147, 5,898, 5,578, 1,512
+     - the span logic moved into the west column and channel 1
+   * - S1 aiming the second placement at 90% of the route capacity (U)
+     - 426, 336, 397, 732, 386, 591, 576, 892, 413, 765, 1,038; final
+       14,438, slack -0.263 ns
+     - best on the base, not on the final revision
+   * - U aiming at 80%
+     - 358, 305, 113, 1,782
+     -
+   * - U with soft blockages where the channels cross the middle band
+     - 1,025, 516, 1,364, 685
+     -
+   * - U with the Q rail's second tree level in the Q tail box
+     - 1,069, 1,688, 339, 1,473
+     -
+   * - U with the middle band 6.9 um taller and the north band 6.9 um lower
+     - 1,087, 928, 566, 1,283
+     -
+   * - U with four met4 pairs between channel centres in place of eight (AA)
+     - 383, 372, 95, 1,275, 130, 340; final 12,858, 12,758, 10,773
+     - kept for the base
+   * - U at most 0.55 dense in the second placement, without and with AA
+     - 626, 500, 132, 1,406, 642, 517; 341, 99, 128, 1,275, 367, 256
+     -
+   * - Q aiming at 90% with four met4 pairs (kept)
+     - 147, 1,096, 1,435, 1,009, 566; final 2,351 (seed 1), 2,480 (seed 3)
+     - adopted: the only setting that improved both revisions
+
+Seed 4 gave the worst result in every trial from U on: its first placement
+draws part of the register file down channel 2 into the middle band, where the
+read-back of the central tables and the Q rail's second tree level already
+run, and the second placement does not undo it.
+
+What was kept
+-------------
+
+The committed flow now
+
+* gives the first global placement the routing layers and the capacity
+  reserve of the congestion report;
+* keeps the linearizers' boxes out of the middle band: each box is its band
+  east of the last macro column's west edge plus the east column up to the
+  middle of the middle band;
+* places soft blockages over the east 200 um of the middle band and over the
+  outer 90 um of each channel half (only the port 1 address pins stand there),
+  which hold cells out of both placements and legalization;
+* places the netlist again after the design-rule repair and before the setup
+  repair, from where the cells stand, with the channel density limits and
+  without the unit boxes, aiming at 90% of the route capacity, and only then
+  lifts the density limits for the setup repair and legalization;
+* lays four met4 pairs between neighbouring channel centres instead of eight.
+
+On seed 1, the flow's draw, at 7 threads (``make layout``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base before
+     - Base after
+     - Final before
+     - Final after
+   * - placed global-route overflow
+     - 2,912
+     - 147
+     - 5,154
+     - 2,351
+   * - crowded gcells
+     - 1,839
+     - 127
+     - not recorded
+     - 1,479
+   * - placed WNS at ss (ns)
+     - +0.294
+     - +0.240
+     - +0.145
+     - +0.150
+   * - placed utilization
+     - 37.3%
+     - 37.3%
+     - 40.6%
+     - 40.5%
+   * - placed IR drop estimate, VDD / VSS
+     - 0.74% / 0.77%
+     - 0.79% / 0.80%
+     - not recorded
+     - 0.86% / 0.86%
+   * - floorplan check
+     - 105 passed
+     - 105 passed
+     - 105 passed
+     - 105 passed
+
+Pass 6: routed and signed off
+-----------------------------
+
+``make signoff`` took both revisions from the new placement to GDS and
+through the whole sign-off run. A first build failed the flow's route check
+on clock-pin slew at typical (0.153 ns base, 0.175 ns final, against 0.150
+ns), at clock gates' clock pins, which the routed repair's leaf rounds did
+not count; they do now (commit "Count clock gates' clock pins among the slow
+clock leaves of the routed repair"), and the figures below are from the
+build with that change. Detailed routing took 35 s on the base, against 250 s
+in pass 5 of "First full pass in the frozen core", and the repair behind the
+router 24 s against 535 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base pass 5
+     - Base pass 6
+     - Final pass 5
+     - Final pass 6
+   * - global-route overflow behind the tree
+     - 3,107
+     - 1,091
+     - 5,973
+     - 2,315
+   * - sign-off setup / hold (ns)
+     - +0.064 / +0.132
+     - +0.129 / +0.130
+     - +0.135 / +0.128
+     - +0.060 / +0.110
+   * - sign-off slew misses at ss
+     - 2 pins
+     - none
+     - 6 pins
+     - none
+   * - sign-off clock-pin slew at typical (ps)
+     - 140.49
+     - 143.98
+     - 143.44
+     - 137.55
+   * - sign-off port skew misses at ss (limit 0.5 ns)
+     - none
+     - 1 of 242 (0.891 ns)
+     - none
+     - 6 of 246 (worst 0.854 ns)
+   * - clk insertion / skew at ss, own clock check (ns)
+     - 4.177 / 0.815
+     - 5.867 / 1.215
+     - 4.769 / 1.400
+     - 5.615 / 1.792
+   * - axi_clk insertion at ss (ns)
+     - 3.895
+     - 4.902
+     - 3.773
+     - 4.114
+   * - sign-off IR drop VDD / VSS
+     - 1.24% / 1.27%
+     - 1.32% / 1.35%
+     - 1.27% / 1.30%
+     - 1.35% / 1.39%
+   * - sign-off power (mW)
+     - 166.77
+     - 166.25
+     - 172.89
+     - 174.18
+   * - routed utilization
+     - 41.7%
+     - 42.6%
+     - 45.1%
+     - 46.6%
+   * - idle power share (own check)
+     - 7.67%
+     - 7.37%
+     - 6.88%
+     - 7.50%
+
+Every other sign-off check passed on both (DRC, LVS, antennas, equivalence,
+gate-level simulation, bench, mutants, coverage, crossings and the rest), and
+so did the own checks but the clock check: floorplan (105 checks), scan shift
+of all chains, four-state reset, gated flip-flops (99.33% and 99.36%), idle
+power and shift timing of the read capture registers (hold +0.577 ns slow,
++0.140 ns fast on the base). ``electrical`` failed in the run only on its
+pending row, which nothing failed under any more; the row is removed. The
+port skew item is a new miss, listed in the pending list: the clock tree grew
+with the placement (the tree builder's own estimate on the base was 4.734 ns
+against 3.90 ns before), and its latest sinks are the register file's, by the
+AXI pins, and on the final revision the Q tail half's.
+
+What is still open
+------------------
+
+The overflow is not zero. Seed 1 gives 147 on the base, but other seeds of
+the same flow give 566 to 1,435, so the base is not robustly free of
+overflow, and the final revision lacks 2,351 tracks. On the base, what is left
+lies in the north band over the I linearizer's spill west of its box, in the
+middle band between channels 1 and 2 (central-table read-back and the Q rail's
+second level) and in the south band. The clock tree is longer and more skewed
+than in pass 5, and port skew fails at sign-off on both revisions. Not tried: a
+box for the register file's own registers by the AXI pins, moving the central-table read-back out of the
+middle band (an RTL change), and relief for the final revision's south band,
+which its Q tail half fills.
