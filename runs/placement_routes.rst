@@ -14,9 +14,9 @@ How the trials ran
 Each trial ran stages 1 to 6 of the layout flow (floorplan to the placed
 reports) on the committed netlists, with the change made in a copy of the flow
 scripts outside the repository; those copies are not kept, and the change of
-each trial is described below. The layout tool gives the same result at any
-thread count for one seed (seed 1 at 2 and 7 threads, seed 2 at 3 and 4). The global
-placement's seed changes the result a great deal, so every trial that looked
+each trial is described below. The layout tool gave the same result at 2 and 7
+threads for seed 1 of the kept setting; trials ran at 1 to 4 threads, and
+other thread counts were not compared. The global placement's seed changes the result a great deal, so every trial that looked
 useful was judged over several seeds (1 to 4, some to 6 or 11). Overflow is
 the congestion report's figure (20% of met1 to met4 held back, none of met5),
 on the placed base unless the final revision is named; slack is the placed
