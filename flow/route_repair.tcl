@@ -318,6 +318,36 @@ if {$violations == 0 && ![clean]} {
     lassign [repair_round round2 [expr {$leaf_cluster_size / 2}] 1] violations how
   }
 }
+
+# CLOCK SKEW
+# Detours of the routed clock nets and the leaf splits spread the arrivals: on
+# the base of pass 6 the skew of clk at the slow corner went from 0.586 ns on
+# the global route's estimate to 1.216 ns extracted, and port skew failed at
+# sign-off. A hook from tools/ may even out the routed tree
+# (route_repair_clock_tree, which returns the violations that its route
+# leaves). That tuning judges the registers' clock pins only and left clock
+# gates' clock pins at up to 0.295 ns of slew at typical, so the slow leaves
+# are split again behind it, four sinks to a buffer, then two, then one, and
+# the router's repair of routed timing runs once more where setup, hold or slew
+# is left.
+if {$violations == 0 && [llength [info commands route_repair_clock_tree]] > 0} {
+  set violations [route_repair_clock_tree]
+  set how hook
+  write_stage 10_route_repair
+  load_parasitics
+  lappend lines [format "clock_skew_slow_wns_ns %.3f" [sta::worst_slack -max -corner slow]] \
+    [format "clock_skew_fast_hold_ns %.3f" [sta::worst_slack -min -corner fast]]
+  foreach size [list $leaf_cluster_size [expr {$leaf_cluster_size / 2}] 1] {
+    if {$violations == 0 && [dict size [slow_clock_leaves]] > 0} {
+      lassign [repair_round skew_leaves$size $size 0] violations how
+    }
+  }
+  if {$violations == 0 && ![clean] && [llength [info commands route_repair_timing]] > 0} {
+    set violations [route_repair_timing]
+    write_stage 10_route_repair
+    load_parasitics
+  }
+}
 set antenna_nets [check_antennas -report_file $layout_dir/reports/route_repair_antenna.rpt]
 
 # FIGURES

@@ -26,9 +26,13 @@ set tree_slew 0.24
 set tree_root_buffer sky130_fd_sc_hd__clkbuf_16
 
 # A leaf clock net whose registers see more than this slew at typical behind the
-# router is split by buffers.
+# router is split by buffers. On the routed base of pass 6 a clkbuf_4 put in by
+# a split drove 0.073 pF at 0.349 ns of slew at the slow corner, was split again
+# behind it, and the two cells took 0.89 ns in front of the register file's
+# command gate, whose registers then failed port skew; a clkbuf_8 drives such a
+# net at about half the slew.
 set leaf_slew_limit 0.14
-set clock_leaf_cell sky130_fd_sc_hd__clkbuf_4
+set clock_leaf_cell sky130_fd_sc_hd__clkbuf_8
 
 # Share of each slew limit, in percent, that the repair on the routed wires keeps
 # in hand: without one, sign-off found 2 pins up to 0.004 ns (base) and 9 pins up
