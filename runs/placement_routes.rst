@@ -304,16 +304,231 @@ with the placement (the tree builder's own estimate on the base was 4.734 ns
 against 3.90 ns before), and its latest sinks are the register file's, by the
 AXI pins, and on the final revision the Q tail half's.
 
+Pass 7: more trials on the placement
+------------------------------------
+
+The trials below ran stages 1 to 6 from copies of the flow scripts, as
+before, at 2 threads unless 1 is named. The committed flow gives 147, 1,096,
+1,435, 1,009, 566, 1,747, 2,558 and 2,193 on the base over seeds 1 to 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (base unless named)
+     - Placed overflow by seed
+     - Outcome
+   * - one site of padding right of every cell in the second placement and
+       legalization
+     - 286, 320, 98, 520, 255, 1,221, 810, 675, 347, 204, 750, 721, 586,
+       537, 1,055 (seeds 1 to 15, median 537); final 13,086, 10,744, 11,098,
+       11,864 (committed final: 2,351, 2,086, 2,480, 3,124)
+     - better on the base except seed 1, ruinous on the final revision,
+       whose padded cells leave the placer no room at density 0.5
+   * - one site of padding on each side
+     - 1,085, 872, 908, 1,551
+     -
+   * - two sites of padding on the right
+     - 1,310, 1,103, 810, 1,664
+     -
+   * - one site of padding, and strips 6.9 um wide along every met4 strap in
+       the bands held to 20% density (soft, closed to cells)
+     - 10,454, 1,021, 1,355, 10,161 (soft: 7,407, 8,458, 7,576, 8,399)
+     - far worse
+   * - one site of padding, the placer's route checks from 50% density
+       overflow, or a steeper swelling of crowded cells, or placement down
+       to 5% density overflow (1 thread)
+     - 1,321, 691, 448, 356; 534, 322, 357, 179; 478, 144, 69, 434
+     - within the spread of the padded trial
+   * - three met4 pairs between channel centres in place of four (1 thread)
+     - 1,370, 857, 1,266, 1,230; placed IR estimate 0.79 to 0.85%
+     -
+   * - the met1 to met4 via stacks aligned to the met3 tracks, or to the
+       met2 and met3 tracks (1 thread)
+     - 1,860, 1,183, 1,106, 1,186; 337, 1,055, 1,344, 1,027
+     -
+
+Each change of the grid or of the placer's settings draws a new placement,
+and the draws spread over a factor of ten, so four seeds could not tell such
+changes apart. The grid was therefore also built again on one fixed placement
+(the committed flow's seed 1, 147 tracks short) and only the congestion
+report's global route run on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid or route on the fixed placement
+     - Overflow
+   * - the committed grid, built again (control)
+     - 147
+   * - via stacks on the met3 tracks; on the met2 and met3 tracks
+     - 132; 203
+   * - three met4 pairs; two pairs (placed IR estimate 0.82%; 0.94%)
+     - 110; 91
+   * - no met1 to met4 via stacks at all (a test only: the rails are then
+       cut off); the same with one met4 strap pair
+     - 49; 45
+   * - every other via stack taken off each strap, staggered between straps
+     - 147: the router's capacities did not change, and the channel rails,
+       which have one pair each, were cut off
+   * - the router's rounds against overflow at 150 and at 400 in place of 50
+     - 66; 66
+   * - the router's closer upper-layer tracks forbidden (its report says that
+       it uses them as a last resort on this placement)
+     - 87
+
+So the via stacks of the met4 straps take about two thirds of the remaining
+tracks on this placement: 58 to 79% of the horizontal overflow lay within one
+gcell of a strap in the trials above, against 34% for an even spread, and the
+gcell edges at a strap had 19 to 20 tracks against 21 to 22 elsewhere. The
+rest is the traffic itself, which after 150 rounds lies in the north band at
+the west edge of channel 3, beside the strap at x 1,432 um, where the tree
+sums of the I rail cross to the I linearizer. The router's rounds help on
+other draws too: 442, 776, 697, 326, 1,372, 2,160 and 1,838 on seeds 2 to 8,
+and 2,223 on the final revision's seed 1. In the global route behind the tree
+(stage 8) 150 rounds took the base's overflow from 1,091 to 271 on the same
+placement, but the routed skew of ``clk`` rose from 0.897 to 1.035 ns and the
+port skew margin fell (an estimate of 0.441 ns against 0.250 ns, from the
+registers that sign-off lists), so the change was not taken into pass 7; it
+stands as the first step for the placement.
+
+No change of this pass was kept for the placement: padding helps the base
+but not the final revision, and nothing else moved the spread. The placer's
+own room-making stops early: on seed 1 with padding it took four looks at
+the routes, the last with the top 1% of gcells at 1.38 times its aim, and
+ended when the cells were spread.
+
+Pass 7: the routed clock tree
+-----------------------------
+
+Sign-off failed port skew in pass 6 on the register file's ``done_error``
+(base). Its clock path at the slow corner showed two cells from the leaf
+splits in a row in front of the register file's command gate: a
+``clkbuf_4`` that drove 0.073 pF at 0.349 ns of slew, split again behind it,
+together 0.89 ns. Two changes went in (commit "Split slow clock leaves with
+clkbuf_8 and split again behind a tuning of the routed tree", and its hook):
+
+* leaf splits use ``clkbuf_8``;
+* after the repair rounds, a tuning of the routed tree (five rounds, judged by
+  skew, aimed at 0.4 ns) and then leaf splits again, four, two and one sinks
+  to a buffer, since the tuning judges only the registers' clock pins and
+  left clock gates' clock pins at up to 0.295 ns of slew at typical.
+
+Trials from the pass 6 placements (stages 6 to 11, 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed tree, slow corner
+     - Base insertion / skew (ns)
+     - Final insertion / skew (ns)
+     - Port registers over 0.5 ns (estimate)
+   * - pass 6
+     - 5.869 / 1.216
+     - 5.615 / 1.792
+     - 1 (base), 6 (final)
+   * - ``clkbuf_8`` for the splits only
+     - 5.616 / 0.964
+     - 5.197 / 1.376
+     - 1, 6
+   * - tuning of the routed tree alone, judged by skew: on the routed base
+       of pass 6 as a test; in the flow, with no splits behind it
+     - 5.923 / 0.793; 5.672 / 0.666, but clock gates' clock pins at up to
+       0.295 ns of slew at typical
+     - not run
+     - not counted
+   * - ``clkbuf_8``, tuning, and splits behind it (kept)
+     - 5.902 / 0.897
+     - 5.333 / 1.071
+     - 0, 1
+
+The estimate takes the registers that sign-off lists as port registers and
+their distance from the mean of their clock arrivals at the slow corner. On
+the layouts that sign-off also judged it counted as many registers over the
+limit (pass 6: 1 and 6; pass 7: 0 and 1), and its worst distance lay within
+0.14 ns of sign-off's (0.917 against 0.891 ns, 0.992 against 0.854 ns, 0.250
+against 0.302 ns, 0.708 against 0.631 ns).
+
+``make signoff`` on that commit (pass 7) kept the placements of pass 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base pass 6
+     - Base pass 7
+     - Final pass 6
+     - Final pass 7
+   * - sign-off setup / hold (ns)
+     - +0.129 / +0.130
+     - +0.226 / +0.095
+     - +0.060 / +0.110
+     - +0.136 / +0.123
+   * - sign-off port skew at ss (limit 0.5 ns)
+     - 0.891 ns, 1 of 242
+     - 0.302 ns
+     - 0.854 ns, 6 of 246
+     - 0.631 ns, 1 of 246 (``u_regfile.done_toggle``)
+   * - sign-off clock-pin slew at typical (ps)
+     - 143.98
+     - 143.77
+     - 137.55
+     - 137.80
+   * - clk insertion / skew at ss, own clock check (ns)
+     - 5.867 / 1.215
+     - 5.902 / 0.897
+     - 5.615 / 1.792
+     - 5.332 / 1.071
+   * - clk insertion / skew at typical, own clock check (ns)
+     - 3.201 / 0.667
+     - 3.216 / 0.488
+     - skew 0.951
+     - 2.881 / 0.596
+   * - sign-off power (mW)
+     - 166.25
+     - 165.81
+     - 174.18
+     - 172.93
+   * - sign-off IR drop, worse rail
+     - 1.35%
+     - 1.35%
+     - 1.39%
+     - 1.39%
+   * - routed utilization
+     - 42.6%
+     - 42.6%
+     - 46.6%
+     - 46.2%
+   * - idle power share (own check)
+     - 7.37%
+     - 7.66%
+     - 7.50%
+     - 7.69%
+
+In pass 7 every sign-off check passed on both revisions but ``clocks`` on
+the final revision (port skew, one register) and, on the base, the pending
+row of that item, under which nothing failed any more; the row now names the
+final revision alone, and the base's whole sign-off run, repeated with it,
+ended in SIGNOFF PASS (29 checks passed, none failed or open). The own checks passed on both but the clock check,
+which fails at the slow corner on insertion (both trees) and skew; at typical
+and fast both trees meet both limits. Shift timing of the read capture
+registers: hold +0.519 ns slow and +0.126 ns fast on the base, +0.619 ns and
++0.146 ns on the final revision.
+
 What is still open
 ------------------
 
-The overflow is not zero. Seed 1 gives 147 on the base, but other seeds of
-the same flow give 566 to 1,435, so the base is not robustly free of
+The overflow is not zero. Seed 1 gives 147 on the base, but seeds 2 to 8 of
+the same flow give 566 to 2,558, so the base is not robustly free of
 overflow, and the final revision lacks 2,351 tracks. On the base, what is left
-lies in the north band over the I linearizer's spill west of its box, in the
-middle band between channels 1 and 2 (central-table read-back and the Q rail's
-second level) and in the south band. The clock tree is longer and more skewed
-than in pass 5, and port skew fails at sign-off on both revisions. Not tried: a
-box for the register file's own registers by the AXI pins, moving the central-table read-back out of the
-middle band (an RTL change), and relief for the final revision's south band,
-which its Q tail half fills.
+lies in the north band at the west edge of channel 3, beside a met4 strap, in
+the middle band between channels 1 and 2 (central-table read-back and the Q
+rail's second level) and in the south band; the straps' via stacks take about
+two thirds of it on the fixed placement. The global router's 150 rounds
+halve it on most draws but were not taken into the routed flow yet. The clock
+insertion delay (5.9 and 5.3 ns at the slow corner) and skew (0.90 and 1.07
+ns) still miss their targets, and one port register of the final revision
+misses port skew at sign-off. Not tried: a box for the register file's own
+registers by the AXI pins, moving the central-table read-back out of the
+middle band (an RTL change), relief for the final revision's south band, which
+its Q tail half fills, via stacks that leave more met3 tracks to the router,
+and a buffered clock trunk with a delay cell at each clock gate.

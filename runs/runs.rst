@@ -280,6 +280,26 @@ estimate.
      - 2,351 placed, 2,315 behind the tree (0)
      - 0 (router and sign-off)
      - 630,279 (46.6%)
+   * - placement_routes, pass 7, base (make signoff)
+     - routed, own round, router's repair, leaf round, tuning of the routed
+       tree, leaf round, router's repair, extracted; SIGNOFF PASS once the
+       port skew row named the final revision alone
+     - +0.010 (sign-off +0.226)
+     - 0.000
+     - +0.114 (ff; sign-off +0.095)
+     - 147 placed, 1,091 behind the tree (0)
+     - 0 (router and sign-off)
+     - 575,369 (42.6%)
+   * - placement_routes, pass 7, final (make signoff)
+     - routed, own round, router's repair, leaf rounds, tuning of the routed
+       tree, leaf rounds, router's repair, extracted; sign-off: all but
+       clocks (port skew, one register) passed
+     - +0.017 (sign-off +0.136)
+     - 0.000
+     - +0.122 (ff; sign-off +0.123)
+     - 2,351 placed, 2,315 behind the tree (0)
+     - 0 (router and sign-off)
+     - 624,175 (46.2%)
 
 The records are "Synthesis size and the choice of NSEG", "Placement at
 NSEG = 16", "Congestion fallback for the register tables", "Readback chain
