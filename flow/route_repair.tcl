@@ -30,8 +30,9 @@ if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
 # REPAIR
 # Slew, load, setup and hold on the extracted wires, then the incremental global
 # route of the nets that the repair touched or whose pins moved. With timing
-# off, only slow clock leaves are split, and hold repaired behind them.
-proc repair {cluster_size timing} {
+# off, only slow clock leaves are split, and hold repaired behind them; with
+# the clock step "ports", late port registers move up their clock path instead.
+proc repair {cluster_size timing {clock_step leaves}} {
   set masters {}
   foreach inst [$::block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -49,7 +50,11 @@ proc repair {cluster_size timing} {
   }
   # Hold last, on the clock arrivals behind the split leaves: a split without
   # it left the final revision 0.033 ns short of hold at the fast corner.
-  split_clock_leaves $cluster_size
+  if {$clock_step eq "ports"} {
+    move_port_clocks
+  } else {
+    split_clock_leaves $cluster_size
+  }
   unset_dont_use $::hold_delay_cells
   repair_timing -hold -hold_margin $::route_hold_margin
   set_dont_use $::hold_delay_cells
@@ -166,6 +171,162 @@ proc split_clock_leaves {cluster_size} {
   puts "clock leaves split: [dict size $slow_leaves]"
 }
 
+# PORT REGISTERS
+# Sign-off holds the clock arrival of every register that takes data from an
+# input port or gives data to an output port, through logic alone, within 0.5 ns
+# of their mean at each corner (port skew). Those registers, clock gates whose
+# enable comes from a port among them, are found by walking the netlist from
+# the ports; the clock ports, scan ports, test mode and the resets, which the
+# functional mode holds or times by a delay alone, are left out.
+set port_skew_aim 0.4
+
+proc is_register {inst} {
+  return [regexp {__(s?e?df|sdlclkp|dlx|dlr)} [[$inst getMaster] getName]]
+}
+
+proc port_registers {} {
+  set skip [concat $::scan_clocks [list $::scan_enable $::scan_in_port $::scan_out_port test_mode rst_n axi_rst_n]]
+  set registers {}
+  set seen {}
+  set queue {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    regsub {\[[0-9]+\]$} [$bterm getName] {} port
+    if {$net eq "NULL" || $port in $skip} {
+      continue
+    }
+    lappend queue [list [$bterm getIoType] $net]
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item direction net
+    if {[dict exists $seen $direction,[$net getName]]} {
+      continue
+    }
+    dict set seen $direction,[$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set mterm [$iterm getMTerm]
+      if {$direction eq "INPUT" && [$iterm isInputSignal] && [$mterm getSigType] ne "CLOCK"} {
+        if {[is_register $inst]} {
+          dict set registers [$inst getName] 1
+        } else {
+          foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+              lappend queue [list INPUT [$other getNet]]
+            }
+          }
+        }
+      } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+        if {[is_register $inst]} {
+          dict set registers [$inst getName] 1
+        } else {
+          foreach other [$inst getITerms] {
+            if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+              lappend queue [list OUTPUT [$other getNet]]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# The timer's pin of an instance, with the brackets of its name taken
+# literally.
+proc instance_pin {inst_name pin_name} {
+  return [get_pins "[string map {[ \\[ ] \\]} $inst_name]/$pin_name"]
+}
+
+# Rising arrival at a pin at the slow corner, midway between early and late,
+# with its clock: {clock seconds}, or {} where none arrives.
+proc pin_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+  if {[regexp {\((\S+) \^\) r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text -> clock early late]} {
+    return [list $clock [expr {($early + $late) / 2.0}]]
+  }
+  return {}
+}
+
+# Each port register whose clock arrives more than the aim after the mean of
+# its clock moves its clock pin up its own clock path, past plain buffers only,
+# so that it stays behind the same clock gate, to the first net that the clock
+# reaches within the aim of the mean. Returns the moves made.
+proc move_port_clocks {} {
+  set arrivals {}
+  foreach name [port_registers] {
+    set found [pin_arrival [instance_pin $name CLK]]
+    if {[llength $found] == 2} {
+      dict set arrivals [lindex $found 0] $name [lindex $found 1]
+    }
+  }
+  set moves {}
+  dict for {clock times} $arrivals {
+    set average [mean [dict values $times]]
+    dict for {name time} $times {
+      if {$time - $average <= $::port_skew_aim} {
+        continue
+      }
+      set iterm [[$::block findInst $name] findITerm CLK]
+      set net [$iterm getNet]
+      set target ""
+      for {set step 0} {$step < 10} {incr step} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set buffer [$driver getInst]
+        if {![regexp {__(clk)?buf_[0-9]+$} [[$buffer getMaster] getName]]} {
+          break
+        }
+        set input [$buffer findITerm A]
+        set net [$input getNet]
+        set found [pin_arrival [instance_pin [$buffer getName] A]]
+        if {[llength $found] != 2} {
+          break
+        }
+        if {[lindex $found 1] - $average <= $::port_skew_aim} {
+          set target $net
+          break
+        }
+      }
+      if {$target eq ""} {
+        puts [format "port register %s: %.3f ns after the mean, no net up its clock path within the aim" $name [expr {$time - $average}]]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $target
+      puts [format "port register %s: %.3f ns after the mean of %d, moved to %s" $name [expr {$time - $average}] [dict size $times] [$target getName]]
+      lappend moves $name
+    }
+  }
+  return $moves
+}
+
+proc late_port_registers {} {
+  set late 0
+  set arrivals {}
+  foreach name [port_registers] {
+    set found [pin_arrival [instance_pin $name CLK]]
+    if {[llength $found] == 2} {
+      dict set arrivals [lindex $found 0] $name [lindex $found 1]
+    }
+  }
+  dict for {clock times} $arrivals {
+    set average [mean [dict values $times]]
+    foreach time [dict values $times] {
+      if {$time - $average > $::port_skew_aim} {
+        incr late
+      }
+    }
+  }
+  return $late
+}
+
 # ROUTE
 # First on top of the old wires, which keeps most nets as the repair timed them.
 # Where that leaves violations after a few rounds, the nets that the report
@@ -256,11 +417,11 @@ proc route {} {
 if {[info exists ::env(ROUTE_REPAIR_HOOK)] && $::env(ROUTE_REPAIR_HOOK) ne ""} {
   source $::env(ROUTE_REPAIR_HOOK)
 }
-proc repair_round {name cluster_size timing} {
+proc repair_round {name cluster_size timing {clock_step leaves}} {
   if {[llength [info commands route_repair_begin]] > 0} {
     route_repair_begin
   }
-  repair $cluster_size $timing
+  repair $cluster_size $timing $clock_step
   lassign [route] violations how
   if {$how ne "undone" && [llength [info commands route_repair_keep]] > 0} {
     route_repair_keep
@@ -347,6 +508,21 @@ if {$violations == 0 && [llength [info commands route_repair_clock_tree]] > 0} {
     write_stage 10_route_repair
     load_parasitics
   }
+}
+# Port registers left late by the tree go up their clock paths (see PORT
+# REGISTERS), with hold repaired behind them, and the router's repair runs once
+# more where setup, hold, slew or a slow leaf is left.
+set late_ports [late_port_registers]
+lappend lines "late_port_registers $late_ports"
+if {$violations == 0 && $late_ports > 0} {
+  lassign [repair_round ports 0 0 ports] violations how
+  if {$violations == 0 && ![clean] && [llength [info commands route_repair_timing]] > 0} {
+    set violations [route_repair_timing]
+    set how hook
+    write_stage 10_route_repair
+    load_parasitics
+  }
+  lappend lines "late_port_registers_after [late_port_registers]"
 }
 set antenna_nets [check_antennas -report_file $layout_dir/reports/route_repair_antenna.rpt]
 
