@@ -514,6 +514,65 @@ and fast both trees meet both limits. Shift timing of the read capture
 registers: hold +0.519 ns slow and +0.126 ns fast on the base, +0.619 ns and
 +0.146 ns on the final revision.
 
+Pass 8: port registers behind the routed repair
+-----------------------------------------------
+
+The one port register of the final revision that pass 7 left late,
+``u_regfile.done_toggle``, hangs on the ungated ``clk`` tree at the end of a
+chain of 15 cells, several of them from the tuning and the leaf splits. The
+repair on the routed wires now ends with a step for such registers (commit
+"Move late port registers up their clock path behind the routed repair"): it
+finds the registers next to the ports by walking the netlist from every port
+but the clock, scan, test mode and reset ports, takes the mean of their clock
+arrivals at the slow corner, and moves each register that arrives more than
+0.4 ns after it to the first net up its own clock path, past plain buffers
+only, that the clock reaches within 0.4 ns; hold is repaired behind, and the
+router's repair runs again where anything is left (on the final revision of
+pass 8 nothing was: setup +0.020 ns and hold +0.122 ns behind the move). The walk found 316
+registers on the final revision of pass 7, all of them among the 336 that
+sign-off lists (it leaves out the chain ends at the scan outputs and some of
+the register file's), and one late, the same as sign-off's.
+
+On the base no port register is late, so its layout is the same as in pass 7
+(the same DEF), and its sign-off run again ended in SIGNOFF PASS. On the final
+revision the step moved ``u_regfile.done_toggle`` (0.719 ns after the mean of
+233) to the net ``clock_leaf30667`` up its path, and left none late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final revision
+     - Pass 7
+     - Pass 8
+   * - sign-off port skew at ss (limit 0.5 ns)
+     - 0.631 ns, 1 of 246
+     - 0.237 ns
+   * - sign-off setup / hold (ns)
+     - +0.136 / +0.123
+     - +0.136 / +0.123
+   * - clk insertion / skew at ss, own clock check (ns)
+     - 5.332 / 1.071
+     - 5.340 / 1.079
+   * - clk insertion / skew at typical, own clock check (ns)
+     - 2.881 / 0.596
+     - 2.899 / 0.614 (over the 0.6 ns target)
+   * - routed utilization
+     - 46.2%
+     - 46.2%
+
+The reroute behind the move made ``u_rst_core.stage2`` the latest sink, 0.017
+ns later than the latest of pass 7, so the final revision's ``clk`` skew at
+typical now misses its 0.6 ns target by 0.014 ns; it missed at the slow corner
+before. In pass 8 every sign-off check passed on the final revision; the
+clocks check failed only on the port skew row of the pending list, under which
+nothing failed any more. The row is removed, and the final revision's whole
+sign-off run, repeated without it on the same layout, ended in SIGNOFF PASS
+(29 checks passed, none failed or open). Both revisions are now signed off
+by the sign-off command; the specification's targets that it does not judge
+(clock insertion and skew, zero placed overflow) are still missed. The own
+checks of both revisions passed but the clock check (insertion and skew at the
+slow corner, and on the final revision skew at typical).
+
 What is still open
 ------------------
 
@@ -526,8 +585,8 @@ rail's second level) and in the south band; the straps' via stacks take about
 two thirds of it on the fixed placement. The global router's 150 rounds
 halve it on most draws but were not taken into the routed flow yet. The clock
 insertion delay (5.9 and 5.3 ns at the slow corner) and skew (0.90 and 1.07
-ns) still miss their targets, and one port register of the final revision
-misses port skew at sign-off. Not tried: a box for the register file's own
+ns) still miss their targets, and the final revision's skew at typical misses
+by 0.014 ns since pass 8. Not tried: a box for the register file's own
 registers by the AXI pins, moving the central-table read-back out of the
 middle band (an RTL change), relief for the final revision's south band, which
 its Q tail half fills, via stacks that leave more met3 tracks to the router,

@@ -26,7 +26,7 @@ edc_slice-final,bench_idle_end_ns,144161
 edc_slice-final,bench_idle_start_ns,131749
 edc_slice-final,bench_latency_cycles,8
 edc_slice-final,bench_throughput_pct,100
-edc_slice-final,cell_area_um2,602967
+edc_slice-final,cell_area_um2,603025
 edc_slice-final,core_area_um2,2.87757e+06
 edc_slice-final,die_area_um2,2.95184e+06
 edc_slice-final,excepted_endpoints,12
@@ -34,8 +34,8 @@ edc_slice-final,exceptions,10
 edc_slice-final,hold_slack_ns,0.122656
 edc_slice-final,max_delays_ns,6
 edc_slice-final,period_ns,12.412
-edc_slice-final,power_mw,172.934
-edc_slice-final,setup_slack_ns,0.136161
+edc_slice-final,power_mw,172.938
+edc_slice-final,setup_slack_ns,0.136165
 edc_slice-final,synth_cells,38344
 edc_slice-final,timed_endpoints,43497
-edc_slice-final,wire_length_um,4.36309e+06
+edc_slice-final,wire_length_um,4.36319e+06
