@@ -573,21 +573,142 @@ by the sign-off command; the specification's targets that it does not judge
 checks of both revisions passed but the clock check (insertion and skew at the
 slow corner, and on the final revision skew at typical).
 
+Pass 9: the grid, the router's rounds and spreading behind the placement
+------------------------------------------------------------------------
+
+The trials below ran as in pass 7: stages 1 to 6 from copies of the flow
+scripts at 2 threads, or only the congestion report's global route on the
+fixed placement of the committed flow's seed 1 with the grid built again.
+Unless named, the router had a limit of 150 rounds against overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid or route on the fixed placement
+     - Overflow
+   * - the committed grid (control)
+     - 66
+   * - no met1 to met4 via stacks at all (a test only: the rails are then
+       cut off)
+     - 22 (21 horizontal, 1 vertical)
+   * - two met4 pairs between channel centres; one pair, beside which the
+       grid generator adds a narrow pair at each channel centre for the
+       channels' rows (placed IR estimate 0.94%; 1.00%)
+     - 84; 45
+   * - no via stacks where the straps cross a band within a channel's x
+       range (the channel mouths), with 50 and 150 rounds; the same range
+       widened by 40 um
+     - 94, 100; 239, 229
+
+With no via stacks at all, 22 tracks are still short on this placement, in
+the middle band at the east edge of channel 2, in gcells cut by the north
+macro row's edge (16 tracks against 21 to 26 elsewhere), and in single gcells
+of the south band. So no change of the grid alone ends the overflow here. The
+router's result also moves by a third to a half for small changes of
+capacity: the channel mouths freed of via stacks gave 94 against 147 with 50
+rounds but 100 against 66 with 150.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (stages 1 to 6, base unless named)
+     - Placed overflow by seed
+     - Outcome
+   * - the committed flow with 150 rounds in the congestion report
+     - 66, 442, 776, 697, 326, 1,372, 2,160, 1,838; final 2,223 (with 50
+       rounds: 147, 1,096, 1,435, 1,009, 566, 1,747, 2,558, 2,193; final
+       2,351)
+     - less on every draw; kept (below)
+   * - one met4 pair between channel centres, 150 rounds
+     - 687, 327, 624, 864, 145, 207, 1,457, 1,139 (mean 681 against 960);
+       final 1,340; placed IR estimate 0.96 to 1.03%
+     - lower on average, worse on seed 1, within the spread of the draws
+   * - behind legalization, the router's crowded gcells and two gcells
+       round them held to 25% density and the design placed again from
+       where it stands, then legalized, three rounds (50 rounds in the
+       report)
+     - 376, 408, 426, 1,575; final 11,030; placed slack -10.8 to -3.4 ns
+     - the placement from a legal start moves far more than the crowded
+       places: the router read 7,468 and 24,136 in some rounds, and the
+       setup repair was undone
+   * - behind legalization, one site of padding on each side of every cell
+       in a crowded gcell or its neighbours, legalized again, two rounds (50
+       rounds)
+     - 132, 1,160, 1,128, 1,256; final 2,413
+     - the cells pushed out crowd the gcells beside them
+
+What stays the same on every draw is where the overflow lies: the north band
+from the west edge of channel 3 into the I linearizer's box (x 1,400 to
+1,700 um), the middle band at the east edge of channel 2 (x 980 to 1,050 um),
+and the south band under the Q linearizer and the Q tail half. All of the
+slice's east-west traffic into the linearizers and the DAC pins crosses the
+three bands, whose height is fixed with the outline.
+
+The router's limit of 150 rounds was then tried in the whole flow, in the
+placement's congestion report and in the global route behind the tree, with
+``make signoff`` on both revisions (7 threads; every stage up to the global
+route gave the same database as pass 8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 150 rounds in the flow
+     - Base
+     - Final
+   * - overflow placed / behind the tree (pass 8: 147 / 1,091 and 2,351 /
+       2,315)
+     - 66 / 271
+     - 2,223 / 2,436
+   * - port registers moved by the repair on the routed wires
+     - 1 (0.444 ns after the mean)
+     - 4 (0.904 to 1.036 ns after the mean)
+   * - sign-off
+     - FAIL on clocks: slew at typical 159.56 ps (limit 150) at the moved
+       register ``u_window.live[0]``, 1 pin
+     - FAIL on clocks: slew at typical 234.38 ps at ``u_window.live[0]``, 3
+       pins
+   * - ``clk`` insertion / skew at ss, own clock check (pass 8: 5.902 / 0.897
+       and 5.340 / 1.079 ns)
+     - 5.927 / 1.035 ns
+     - 5.862 / 1.573 ns
+
+Behind the new global route the clock tree came out differently, and the
+final revision's port registers arrived up to 1 ns after their mean. The
+step that moves a late port register up its clock path then hung
+``u_window.live[0]`` of the base on a net driven by a ``clkbuf_1``, 44 to 50
+um from that net's other pins, and three registers of the final revision on
+one split leaf net; neither layout was checked for clock slew behind the move,
+so sign-off found the slow edges. This is a weakness of the step: it chooses
+the net by arrival alone. In pass 8 the one move it made (final revision)
+left the clock slew within its limit (137.80 ps). The change was not kept.
+
+Routing the clock nets ahead of the others (a length bound on each of them,
+twice its pin box's half perimeter plus 20 um, from the pass 8 tree; stages 8
+to 11, 4 and 3 threads) changed no overflow and left the clock results as
+scattered as before: ``clk`` skew at ss 1.086 and 1.037 ns on the base (50
+and 150 rounds), 1.354 and 0.879 ns on the final revision, with the clock
+slew at typical over 150 ps in three of the four. The routed tree's skew moves
+by up to half a nanosecond between such runs, so it was not taken further.
+
 What is still open
 ------------------
 
 The overflow is not zero. Seed 1 gives 147 on the base, but seeds 2 to 8 of
 the same flow give 566 to 2,558, so the base is not robustly free of
-overflow, and the final revision lacks 2,351 tracks. On the base, what is left
-lies in the north band at the west edge of channel 3, beside a met4 strap, in
-the middle band between channels 1 and 2 (central-table read-back and the Q
-rail's second level) and in the south band; the straps' via stacks take about
-two thirds of it on the fixed placement. The global router's 150 rounds
-halve it on most draws but were not taken into the routed flow yet. The clock
-insertion delay (5.9 and 5.3 ns at the slow corner) and skew (0.90 and 1.07
-ns) still miss their targets, and the final revision's skew at typical misses
-by 0.014 ns since pass 8. Not tried: a box for the register file's own
-registers by the AXI pins, moving the central-table read-back out of the
-middle band (an RTL change), relief for the final revision's south band, which
-its Q tail half fills, via stacks that leave more met3 tracks to the router,
-and a buffered clock trunk with a delay cell at each clock gate.
+overflow, and the final revision lacks 2,351 tracks. On every draw it lies in
+the same three places: the north band from the west edge of channel 3 into
+the I linearizer's box, the middle band at the east edge of channel 2, and
+the south band under the Q linearizer and the Q tail half. The straps' via
+stacks take about two thirds of it on the fixed placement of seed 1, but
+without any via stack 22 tracks are still short there, so the grid alone
+cannot end it. The router's 150 rounds more than halve it on most draws, but
+in the routed flow they changed the clock tree so that both revisions failed
+sign-off on clock slew (pass 9), and they were not kept. The clock insertion
+delay (5.9 and 5.3 ns at the slow corner) and skew (0.90 and 1.07 ns) still
+miss their targets, and the final revision's skew at typical misses by 0.014
+ns since pass 8. The step that moves late port registers up their clock path
+does not check the clock slew behind the move (pass 9). Not tried: a box for
+the register file's own registers by the AXI pins, moving the central-table
+read-back out of the middle band (an RTL change), relief for the final
+revision's south band, which its Q tail half fills, and a buffered clock
+trunk with a delay cell at each clock gate.

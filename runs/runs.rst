@@ -318,6 +318,26 @@ estimate.
      - 2,351 placed, 2,315 behind the tree (0)
      - 0 (router and sign-off)
      - 624,232 (46.2%)
+   * - placement_routes, pass 9, base (make signoff with 150 rounds of the
+       global router; not kept)
+     - routed as in pass 8, one port register moved; sign-off: all but
+       clocks (clock slew at typical, 1 pin) passed
+     - +0.094 (sign-off +0.303)
+     - 0.000
+     - +0.121 (ff; sign-off +0.112)
+     - 66 placed, 271 behind the tree (0)
+     - 0 (router and sign-off)
+     - 576,352 (42.6%)
+   * - placement_routes, pass 9, final (make signoff with 150 rounds of the
+       global router; not kept)
+     - routed as in pass 8, four port registers moved; sign-off: all but
+       clocks (clock slew at typical, 3 pins) passed
+     - +0.019 (sign-off +0.033)
+     - 0.000
+     - +0.127 (ff; sign-off +0.122)
+     - 2,223 placed, 2,436 behind the tree (0)
+     - 0 (router and sign-off)
+     - 616,185 (45.6%)
 
 The records are "Synthesis size and the choice of NSEG", "Placement at
 NSEG = 16", "Congestion fallback for the register tables", "Readback chain
