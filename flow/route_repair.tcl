@@ -31,7 +31,8 @@ if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
 # Slew, load, setup and hold on the extracted wires, then the incremental global
 # route of the nets that the repair touched or whose pins moved. With timing
 # off, only slow clock leaves are split, and hold repaired behind them; with
-# the clock step "ports", late port registers move up their clock path instead.
+# the clock step "ports", late port registers move up their clock path instead,
+# and with "drivers" the buffers that drive slow clock leaves grow a size.
 proc repair {cluster_size timing {clock_step leaves}} {
   set masters {}
   foreach inst [$::block getInsts] {
@@ -52,6 +53,8 @@ proc repair {cluster_size timing {clock_step leaves}} {
   # it left the final revision 0.033 ns short of hold at the fast corner.
   if {$clock_step eq "ports"} {
     move_port_clocks
+  } elseif {$clock_step eq "drivers"} {
+    strengthen_clock_leaves
   } else {
     split_clock_leaves $cluster_size
   }
@@ -307,6 +310,41 @@ proc move_port_clocks {} {
   return $moves
 }
 
+# A register moved up its clock path hangs on a net that was built for other
+# loads, and the wire to it can slow that net's edge: in a trial with another
+# global route (pass 9) the step hung one base register 44 to 50 um from the
+# pins of a net driven by a clkbuf_1, and three final-revision registers on one
+# split leaf net, and sign-off read 159.56 and 234.38 ps of clock slew at
+# typical (limit 150). A split would put a buffer in front of the moved
+# registers and make them late again, so the buffer that drives each slow
+# clock leaf grows a size instead, which also brings its sinks earlier.
+set clock_buffer_sizes {1 2 4 8 16}
+
+proc strengthen_clock_leaves {} {
+  set grown 0
+  foreach net_name [dict keys [slow_clock_leaves]] {
+    set driver [[$::block findNet $net_name] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(sky130_fd_sc_hd__(clk)?buf_)([0-9]+)$} [[$inst getMaster] getName] -> prefix - size]} {
+      puts "slow clock leaf $net_name: driver [$inst getName] is no buffer"
+      continue
+    }
+    set index [lsearch -exact $::clock_buffer_sizes $size]
+    if {$index < 0 || $index == [llength $::clock_buffer_sizes] - 1} {
+      puts "slow clock leaf $net_name: driver [$inst getName] has no larger size among $::clock_buffer_sizes"
+      continue
+    }
+    set master $prefix[lindex $::clock_buffer_sizes [expr {$index + 1}]]
+    replace_cell [get_cells [$inst getName]] $master
+    puts "slow clock leaf $net_name: driver [$inst getName] grown to $master"
+    incr grown
+  }
+  return $grown
+}
+
 proc late_port_registers {} {
   set late 0
   set arrivals {}
@@ -510,12 +548,21 @@ if {$violations == 0 && [llength [info commands route_repair_clock_tree]] > 0} {
   }
 }
 # Port registers left late by the tree go up their clock paths (see PORT
-# REGISTERS), with hold repaired behind them, and the router's repair runs once
-# more where setup, hold, slew or a slow leaf is left.
+# REGISTERS), with hold repaired behind them; the drivers of clock leaves that
+# the moves left slow grow, up to two rounds; and the router's repair runs once
+# more where setup, hold, slew or a slow leaf is left. In the trial of pass 9
+# the final revision's split leaf net with three moved registers stayed at
+# 0.154 ns of clock slew at typical behind a clkbuf_16; split again, it met the
+# slew but three of the registers were late once more, so no split follows.
 set late_ports [late_port_registers]
 lappend lines "late_port_registers $late_ports"
 if {$violations == 0 && $late_ports > 0} {
   lassign [repair_round ports 0 0 ports] violations how
+  foreach round {1 2} {
+    if {$violations == 0 && [dict size [slow_clock_leaves]] > 0} {
+      lassign [repair_round port_drivers$round 0 0 drivers] violations how
+    }
+  }
   if {$violations == 0 && ![clean] && [llength [info commands route_repair_timing]] > 0} {
     set violations [route_repair_timing]
     set how hook
