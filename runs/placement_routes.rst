@@ -678,9 +678,28 @@ step that moves a late port register up its clock path then hung
 ``u_window.live[0]`` of the base on a net driven by a ``clkbuf_1``, 44 to 50
 um from that net's other pins, and three registers of the final revision on
 one split leaf net; neither layout was checked for clock slew behind the move,
-so sign-off found the slow edges. This is a weakness of the step: it chooses
-the net by arrival alone. In pass 8 the one move it made (final revision)
-left the clock slew within its limit (137.80 ps). The change was not kept.
+so sign-off found the slow edges. The step chose the net by arrival alone; in
+pass 8 the one move it made (final revision) left the clock slew within its
+limit (137.80 ps). The 150 rounds were not kept.
+
+Behind the move the repair now grows the buffer that drives each clock leaf
+still over the leaf limit (0.14 ns at typical) by one size, up to two rounds,
+with hold repaired and the changes routed as in its other rounds (commit
+"Grow the drivers of clock leaves that moved port registers leave slow").
+Tried on the same trial (stages 8 to 11 from the pass 8 tree, 150 rounds, 4
+threads), it grew the base's ``clkbuf_1`` to ``clkbuf_2`` and the flow's
+clock slew at typical read 0.140 ns (0.164 ns before); on the final revision
+it grew the split leaf's driver to ``clkbuf_16`` and another leaf's ``buf_8``
+to ``buf_16``, and the slew read 0.154 ns (0.238 ns before), still 0.004 ns
+over, with no port register late again. Splitting that leaf behind it (four
+sinks to a buffer) met the slew at 0.140 ns but left three of the moved
+registers late again and ``clk`` skew at 1.762 ns, so no split follows. Where
+no leaf is slow behind the move, as in pass 8, the step changes nothing:
+``make signoff`` on that commit (7 threads) gave the same routed DEFs as pass
+8 on both revisions, byte for byte, and SIGNOFF PASS on both (28 checks
+passed; the lock comparison did not apply in that run's checkout). Its own
+checks passed but the clock check and the routed layout's clock targets, as
+in pass 8.
 
 Routing the clock nets ahead of the others (a length bound on each of them,
 twice its pin box's half perimeter plus 20 um, from the pass 8 tree; stages 8
@@ -706,8 +725,10 @@ in the routed flow they changed the clock tree so that both revisions failed
 sign-off on clock slew (pass 9), and they were not kept. The clock insertion
 delay (5.9 and 5.3 ns at the slow corner) and skew (0.90 and 1.07 ns) still
 miss their targets, and the final revision's skew at typical misses by 0.014
-ns since pass 8. The step that moves late port registers up their clock path
-does not check the clock slew behind the move (pass 9). Not tried: a box for
+ns since pass 8. Behind the step that moves late port registers up their
+clock path, the growth of slow leaves' drivers did not bring every leaf
+within the slew limit in the trial of pass 9 (0.154 ns on the final
+revision). Not tried: a box for
 the register file's own registers by the AXI pins, moving the central-table
 read-back out of the middle band (an RTL change), relief for the final
 revision's south band, which its Q tail half fills, and a buffered clock
