@@ -709,6 +709,64 @@ and 150 rounds), 1.354 and 0.879 ns on the final revision, with the clock
 slew at typical over 150 ps in three of the four. The routed tree's skew moves
 by up to half a nanosecond between such runs, so it was not taken further.
 
+Pass 10: the macros' pin edges, effort and band height
+------------------------------------------------------
+
+The trials ran stages 1 to 6 from copies of the flow scripts at 1 thread
+(2 threads for the final revision), with the router's 50 rounds of the
+committed flow. The control, the committed flow itself, gave 147 on seed 1
+(pass 8) and 1,096, 1,435, 1,009 and 566 on seeds 2 to 5 in this pass, the
+same as in pass 9.
+
+Of the 147 tracks on seed 1, 63 lie in gcells that a macro edge cuts, and 27
+of them in the column of gcells at the east edge of ``u_bank_a2``
+(x 1,427.44 um), where the macro covers 6.04 of the gcell's 6.9 um and its
+port 1 data pins stand. The macros' west edges, which carry the port 0 data
+pins, lie 0.0 to 5.06 um past a gcell line, so the gcell of the pins is 0 to
+73% free. We placed every macro column so that its west edge lies 5.98 um
+past a gcell line (trial W, the pin gcell 87% free, the east edge's 52%), or
+3.68 um past one (trial E, the east edge's pin gcell 86% free), with the
+channels within 3.5 um of their widths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (base)
+     - Placed overflow, seeds 1 to 4
+     - Outcome
+   * - committed flow (control)
+     - 147, 1,096, 1,435, 1,009
+     -
+   * - W: west pin edges on the gcell grid
+     - 537, 532, 1,369, 1,041
+     - channel 3 north fell from 16 to 6 tracks on seed 1, and the bands rose
+   * - E: east pin edges on the gcell grid
+     - 1,140, 906, 1,077, 296
+     -
+   * - the layout tool's high effort setting in every stage
+     - 283, 911, 1,340, 1,153
+     - the global route alone on the fixed placement of seed 1, without
+       timing, gave 214 at normal, high and top effort alike
+   * - the core 3% larger each way (4,805 sites by 508 rows), the bands 144.94,
+       92.92 and 184.34 um high in place of 124.24, 79.12 and 178.04 um; a
+       test only, since the outline is fixed
+     - 82, 70, 320, 204; placed utilization 33.3 to 33.8% (37.0 to 37.3%)
+     - five times less on average, still not zero
+   * - the same, final revision, seeds 1 and 2
+     - 1,288, 144 (committed flow, seed 1: 2,351); placed utilization 36.4
+       and 36.2% (40.5%)
+     -
+
+Neither pin edge placement moved the spread of the draws, and the effort
+setting changes nothing in the global router. The taller bands are the only
+change so far that lowered every draw by a large factor: with them the
+register-table regions lacked 2, 16, 140 and 92 tracks on seeds 1 to 4
+(the linearizer and tail boxes and the east column, a gcell counted in each
+region that it touches), and the rest lay in the
+middle band (62, 46, 138 and 84). The outline is fixed by the specification
+for 46% utilization with the final revision, so the bands cannot grow within
+it, and this trial was not taken further.
+
 What is still open
 ------------------
 
@@ -720,7 +778,9 @@ the I linearizer's box, the middle band at the east edge of channel 2, and
 the south band under the Q linearizer and the Q tail half. The straps' via
 stacks take about two thirds of it on the fixed placement of seed 1, but
 without any via stack 22 tracks are still short there, so the grid alone
-cannot end it. The router's 150 rounds more than halve it on most draws, but
+cannot end it. Bands 11% taller in all lowered every draw about five times
+on the base (pass 10), but the outline is fixed, and no change within it has
+moved the spread of the draws. The router's 150 rounds more than halve it on most draws, but
 in the routed flow they changed the clock tree so that both revisions failed
 sign-off on clock slew (pass 9), and they were not kept. The clock insertion
 delay (5.9 and 5.3 ns at the slow corner) and skew (0.90 and 1.07 ns) still
