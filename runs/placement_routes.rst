@@ -747,6 +747,11 @@ channels within 3.5 um of their widths.
      - 283, 911, 1,340, 1,153
      - the global route alone on the fixed placement of seed 1, without
        timing, gave 214 at normal, high and top effort alike
+   * - the register file held in the first placement to the north band
+       between the west edges of ``u_bank_a2`` and ``u_bank_b3`` (the AXI and
+       clock pins lie at x 983 to 1,183 um)
+     - 685, 1,064, 1,489, 533
+     - seed 4 fell by half, the others did not
    * - the core 3% larger each way (4,805 sites by 508 rows), the bands 144.94,
        92.92 and 184.34 um high in place of 124.24, 79.12 and 178.04 um; a
        test only, since the outline is fixed
@@ -757,8 +762,8 @@ channels within 3.5 um of their widths.
        and 36.2% (40.5%)
      -
 
-Neither pin edge placement moved the spread of the draws, and the effort
-setting changes nothing in the global router. The taller bands are the only
+Neither pin edge placement nor the register file's box moved the spread of
+the draws, and the effort setting changes nothing in the global router. The taller bands are the only
 change so far that lowered every draw by a large factor: with them the
 register-table regions lacked 2, 16, 140 and 92 tracks on seeds 1 to 4
 (the linearizer and tail boxes and the east column, a gcell counted in each
@@ -788,8 +793,7 @@ miss their targets, and the final revision's skew at typical misses by 0.014
 ns since pass 8. Behind the step that moves late port registers up their
 clock path, the growth of slow leaves' drivers did not bring every leaf
 within the slew limit in the trial of pass 9 (0.154 ns on the final
-revision). Not tried: a box for
-the register file's own registers by the AXI pins, moving the central-table
+revision). Not tried: moving the central-table
 read-back out of the middle band (an RTL change), relief for the final
 revision's south band, which its Q tail half fills, and a buffered clock
 trunk with a delay cell at each clock gate.
