@@ -111,6 +111,23 @@ base's insertion by more than 1 ns in these trials (3.46 ns and 4.95 ns for two
 placements of nearly the same netlist), so the table shows no gain that can be
 told from the spread.
 
+The routed tree of pass 8
+-------------------------
+
+On the routed base of pass 8 (the flow's slow-corner extraction, read in a timing
+session of its own) the latest ``clk`` register is a bit of the Q tail half's
+entry 9, ``u_tails.g_half[1].g_slice[15].g_entry[9].right_bit``, at 6.198 ns.
+The entry gate's output switches at 4.668 ns, behind nine levels of the
+builder's tree (``clkbuf_0_clk`` to ``clkbuf_8_2__f_clk``, 0.27 to 0.53 ns
+each), a leaf buffer and a ``clkbuf_8`` of the leaf splits on the routed
+wires (0.50 and 0.39 ns). Behind the gate three more cells take 1.530 ns: the gate's 16
+registers stand 669 um apart along the south band (x 231 to 900 um), and the
+builder drove them through a ``clkbuf_8`` and two ``clkbuf_1`` cells, the
+first of these at 0.574 ns of slew. ``axi_clk`` (101 registers) comes to 4.877
+ns because the flow puts 19 ``clkbuf_2`` delay cells, 2.9 ns in all, at its
+root, so that its registers are clocked with those of ``clk``. Its insertion
+therefore follows that of ``clk``.
+
 Not done
 --------
 
