@@ -763,7 +763,39 @@ channels within 3.5 um of their widths.
      -
 
 Neither pin edge placement nor the register file's box moved the spread of
-the draws, and the effort setting changes nothing in the global router. The taller bands are the only
+the draws, and the effort setting changes nothing in the global router.
+
+The bands' straps were then thinned on the fixed placement of seed 1, the
+grid built again and only the congestion report's route run (4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid on the fixed placement of seed 1
+     - Overflow (50 rounds; 150)
+     - Placed IR estimate, worse rail
+   * - committed grid (control)
+     - 147; 66 (pass 9)
+     - 0.80%
+   * - no met4 straps over the macro columns in the bands, so the band rails
+       are fed only from the channel straps and the columns
+     - 194, now at the channel mouths
+     - 0.84%
+   * - the same and no via stacks in the channel mouths, so the band rails
+       are fed from the west and east columns alone
+     - 47
+     - 3.27%, over the design's 2%
+   * - one strap pair in the middle of each macro column, none in the
+       channel mouths; the same with one strap
+     - 75; 54 (44; 43)
+     - 0.81%; 0.90%
+
+Fed at the middle of each macro column and not at the channel mouths, the
+band rails keep the drop under 1% and the router lacks half as many tracks on
+this placement. Built before placement in the flow, the same grids drew new
+placements: 1,158, 564, 671 and 886 on seeds 1 to 4 with the pair, and 1,269,
+394, 906 and 912 with one strap, so the gain on the fixed placement did not
+carry over, and the grid was not changed. The taller bands are the only
 change so far that lowered every draw by a large factor: with them the
 register-table regions lacked 2, 16, 140 and 92 tracks on seeds 1 to 4
 (the linearizer and tail boxes and the east column, a gcell counted in each
