@@ -752,6 +752,15 @@ channels within 3.5 um of their widths.
        clock pins lie at x 983 to 1,183 um)
      - 685, 1,064, 1,489, 533
      - seed 4 fell by half, the others did not
+   * - each channel half's adder tree held in the first placement to its
+       channel half with its read capture registers and first-level
+       registers (the plan's tree channels; on the committed flow the
+       capture registers of ``u_bank_b3`` port 0 stand along the middle band
+       from x 1,104 to 1,458 um and the I fields of ``u_tree5`` above channel
+       2, 400 um west of their inputs)
+     - 1,545, 2,900, 837, 987
+     - the capture and first-level registers stayed in their channels, and
+       the middle band rose to 923 tracks on seed 1
    * - the core 3% larger each way (4,805 sites by 508 rows), the bands 144.94,
        92.92 and 184.34 um high in place of 124.24, 79.12 and 178.04 um; a
        test only, since the outline is fixed
@@ -763,7 +772,8 @@ channels within 3.5 um of their widths.
      -
 
 Neither pin edge placement nor the register file's box moved the spread of
-the draws, and the effort setting changes nothing in the global router.
+the draws, the trees held to their channels made it worse, and the effort
+setting changes nothing in the global router.
 
 The bands' straps were then thinned on the fixed placement of seed 1, the
 grid built again and only the congestion report's route run (4 threads):
