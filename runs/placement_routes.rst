@@ -709,8 +709,8 @@ and 150 rounds), 1.354 and 0.879 ns on the final revision, with the clock
 slew at typical over 150 ps in three of the four. The routed tree's skew moves
 by up to half a nanosecond between such runs, so it was not taken further.
 
-Pass 10: the macros' pin edges, effort and band height
-------------------------------------------------------
+Pass 10: pin edges, boxes, effort, straps and band height
+---------------------------------------------------------
 
 The trials ran stages 1 to 6 from copies of the flow scripts at 1 thread
 (2 threads for the final revision), with the router's 50 rounds of the
@@ -773,7 +773,14 @@ channels within 3.5 um of their widths.
 
 Neither pin edge placement nor the register file's box moved the spread of
 the draws, the trees held to their channels made it worse, and the effort
-setting changes nothing in the global router.
+setting changes nothing in the global router. The taller bands are the only
+change so far that lowered every draw by a large factor. With them the
+register-table regions lacked 2, 16, 140 and 92 tracks on seeds 1 to 4 (the
+linearizer and tail boxes and the east column, a gcell counted in each region
+that it touches), and most of the rest lay in the middle band (62, 46, 138
+and 84). The outline is fixed by the specification for 46% utilization with
+the final revision, so the bands cannot grow within it, and this trial was
+not taken further.
 
 The bands' straps were then thinned on the fixed placement of seed 1, the
 grid built again and only the congestion report's route run (4 threads):
@@ -805,14 +812,7 @@ band rails keep the drop under 1% and the router lacks half as many tracks on
 this placement. Built before placement in the flow, the same grids drew new
 placements: 1,158, 564, 671 and 886 on seeds 1 to 4 with the pair, and 1,269,
 394, 906 and 912 with one strap, so the gain on the fixed placement did not
-carry over, and the grid was not changed. The taller bands are the only
-change so far that lowered every draw by a large factor: with them the
-register-table regions lacked 2, 16, 140 and 92 tracks on seeds 1 to 4
-(the linearizer and tail boxes and the east column, a gcell counted in each
-region that it touches), and the rest lay in the
-middle band (62, 46, 138 and 84). The outline is fixed by the specification
-for 46% utilization with the final revision, so the bands cannot grow within
-it, and this trial was not taken further.
+carry over, and the grid was not changed.
 
 What is still open
 ------------------
