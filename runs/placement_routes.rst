@@ -814,6 +814,59 @@ placements: 1,158, 564, 671 and 886 on seeds 1 to 4 with the pair, and 1,269,
 394, 906 and 912 with one strap, so the gain on the fixed placement did not
 carry over, and the grid was not changed.
 
+Pass 11: how large an outline would be needed
+---------------------------------------------
+
+The taller bands of pass 10 lowered every draw, so we asked how far the
+outline would have to grow before the base placed with no overflow. The
+committed flow ran stages 1 to 6 at 1 thread with the core larger each way and
+the extra height given to the bands in the same proportion, the extra width
+to the east column. These are measures only, since the outline is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core (base)
+     - Bands north, middle, south (um)
+     - Placed overflow, seeds 1 to 4
+     - Placed utilization
+   * - committed, 4,665 sites by 493 rows
+     - 178.04, 79.12, 124.24
+     - 147, 1,096, 1,435, 1,009
+     - 37.3%
+   * - 3% larger (pass 10)
+     - 184.34, 92.92, 144.94
+     - 82, 70, 320, 204
+     - 33.3 to 33.8%
+   * - 6% larger, 4,945 sites by 523 rows
+     - about 211, 100, 152
+     - 105, 59, 121, 108
+     - 29.9 to 30.4%
+   * - 9% larger, 5,085 sites by 537 rows
+     - about 229, 107, 166
+     - 10, 86, 61, 45
+     - 27.1 to 27.4%
+   * - the same with 150 rounds of the congestion report's router
+     - the same
+     - 10, 86, 39, 45
+     -
+
+Placed slack stayed between +0.119 and +0.279 ns. At 9% the overflow no
+longer gathers in the bands: it is a few tracks at a time on scattered gcell
+edges, in the channel mouths, along the east column and in gcells that a macro
+edge or a strap cuts down to 2 to 13 tracks, and the router's extra rounds do
+not clear it. Even an outline that puts the base at 27% utilization, against
+the specification's 43%, does not give zero on every draw with the flow's 20%
+reserve, so the outline alone is not the lever for the last tracks.
+
+In the same pass the installed sign-off (1.6d) timed the routed layouts of
+pass 8 again, timing checks only (``--only timing``). Setup and hold came out
+as in pass 8 (+0.226 and +0.095 ns on the base, +0.136 and +0.123 ns on the
+final revision). In shift mode the 512 read capture registers still have no
+clock arrival and no slack row at the slow, typical and fast corners on
+either revision, against all 512 in the functional mode, so the pending row
+on shift timing stands.
+
 What is still open
 ------------------
 
