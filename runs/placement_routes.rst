@@ -859,6 +859,34 @@ not clear it. Even an outline that puts the base at 27% utilization, against
 the specification's 43%, does not give zero on every draw with the flow's 20%
 reserve, so the outline alone is not the lever for the last tracks.
 
+Within the fixed outline, the south band is the final revision's worst
+place (879 tracks on seed 1, 785 of them in the Q tail half's box), and it is
+the lowest band (124.24 um against 178.04 um in the north). We moved both
+macro rows north so that the north band was set to 161 um and to 147 um (the
+south band about 138 and 152 um), seeds 1 to 4 on the base and 1 to 3 on the
+final revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - North band setting
+     - Base, seeds 1 to 4
+     - Final, seeds 1 to 3
+   * - 175 um (committed)
+     - 147, 1,096, 1,435, 1,009
+     - 2,351, 2,086, 2,480
+   * - 161 um
+     - 1,630, 387, 1,413, 1,956
+     - 3,062, 2,544, 2,029
+   * - 147 um
+     - 1,162, 1,806, 1,540, 2,131
+     - 2,184, 2,075, 1,458
+
+At 147 um the overflow moved into the north band and the I linearizer's box
+(364 to 1,016 tracks in the box on the base), so the base got worse on
+average and the final revision a little better. The committed heights were
+kept.
+
 In the same pass the installed sign-off (1.6d) timed the routed layouts of
 pass 8 again, timing checks only (``--only timing``). Setup and hold came out
 as in pass 8 (+0.226 and +0.095 ns on the base, +0.136 and +0.123 ns on the
