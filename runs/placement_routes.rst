@@ -887,6 +887,45 @@ At 147 um the overflow moved into the north band and the I linearizer's box
 average and the final revision a little better. The committed heights were
 kept.
 
+The plan's fallback for the register tables, one table copy per group of
+lanes, was last measured before the placement for routes. We ran it again
+with four linearizer copies in place of two (each copy serving four lanes),
+synthesized and placed by the committed flow outside the repository; the
+RTL was not changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Two copies (committed)
+     - Four copies
+   * - cells in synthesis, base / final
+     - 35,257 / 38,352
+     - 36,198 / 40,150
+   * - flip-flops, base / final
+     - 6,874 / 7,198
+     - 8,538 / 8,862
+   * - placed overflow, base, seeds 1 to 4
+     - 147, 1,096, 1,435, 1,009
+     - 281, 182, 400, 304
+   * - placed overflow, final, seeds 1 to 3
+     - 2,351, 2,086, 2,480
+     - 2,167, 2,911, 1,231
+   * - placed utilization, base / final
+     - 37.3% / 40.5%
+     - 40.1 to 40.4% / 43.9 to 44.1%
+   * - placed WNS (ns)
+     - +0.240 base, +0.150 final (seed 1)
+     - +0.202 to +0.266 base; -0.346, +0.225, +0.235 final
+
+On the base the linearizer boxes cleared (22 tracks at most) and the draws
+came closer together, but 182 to 400 tracks stayed, most of them in the
+middle band (107 to 269) and the Q tail half. The final revision did not
+gain: its larger linearizers pushed other logic west, and the west column
+lacked 235 to 603 tracks. The copies add about 3 points of utilization,
+which would take the final revision to about 49% once routed against the
+46% for which the outline was fixed, so the change was not taken.
+
 In the same pass the installed sign-off (1.6d) timed the routed layouts of
 pass 8 again, timing checks only (``--only timing``). Setup and hold came out
 as in pass 8 (+0.226 and +0.095 ns on the base, +0.136 and +0.123 ns on the
