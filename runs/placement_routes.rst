@@ -947,7 +947,12 @@ stacks take about two thirds of it on the fixed placement of seed 1, but
 without any via stack 22 tracks are still short there, so the grid alone
 cannot end it. Bands 11% taller in all lowered every draw about five times
 on the base (pass 10), but the outline is fixed, and no change within it has
-moved the spread of the draws. The router's 150 rounds more than halve it on most draws, but
+moved the spread of the draws. Cores up to 9% larger each way still left 10
+to 121 tracks, and four linearizer copies 182 to 400 on the base for about 3
+points of utilization (pass 11): the routing demand sits at the capacity of
+the bands and the channels alike, so zero on every draw would need both more
+room than the outline fixed for 46% gives and less traffic than the planned
+structure carries. The router's 150 rounds more than halve it on most draws, but
 in the routed flow they changed the clock tree so that both revisions failed
 sign-off on clock slew (pass 9), and they were not kept. The clock insertion
 delay (5.9 and 5.3 ns at the slow corner) and skew (0.90 and 1.07 ns) still
@@ -956,6 +961,7 @@ ns since pass 8. Behind the step that moves late port registers up their
 clock path, the growth of slow leaves' drivers did not bring every leaf
 within the slew limit in the trial of pass 9 (0.154 ns on the final
 revision). Not tried: moving the central-table
-read-back out of the middle band (an RTL change), relief for the final
-revision's south band, which its Q tail half fills, and a buffered clock
-trunk with a delay cell at each clock gate.
+read-back out of the middle band (an RTL change, tried only before the
+placement for routes) and a buffered clock trunk with a delay cell at each
+clock gate. Relief for the final revision's south band by lower macro rows
+moved its overflow north (pass 11).
