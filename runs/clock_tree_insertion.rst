@@ -128,8 +128,111 @@ ns because the flow puts 19 ``clkbuf_2`` delay cells, 2.9 ns in all, at its
 root, so that its registers are clocked with those of ``clk``. Its insertion
 therefore follows that of ``clk``.
 
+Pass 12: builder settings, own trunks and the wire
+-------------------------------------------------
+
+We built the tree again on the committed placements of pass 8 (the clock
+tree stage alone, 4 threads, one run each), with the change made in a copy of
+the flow scripts outside the repository; those copies are not kept. Every
+figure is the flow's own clock report at the slow corner on wires estimated
+from the placement: the latest ``clk`` register and the spread of all
+``clk`` registers. The routed trees of pass 8 came out 1.17 ns (base) and 1.45
+ns (final) later than these estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree (base unless named)
+     - Insertion (ns)
+     - Spread (ns)
+   * - the flow's setting (control)
+     - 4.734
+     - 0.296
+   * - the flow's setting, final revision (control)
+     - 3.894
+     - 0.227
+   * - plain buffers in place of the clock buffers
+     - 4.403
+     - 0.223
+   * - clock buffers and the three largest plain buffers together
+     - 4.106
+     - 0.279
+   * - the same, and the builder's own copies of clock gates (694 copies)
+     - 4.728
+     - 0.223
+   * - the same cells, at most 800 um between tree cells
+     - 4.106
+     - 0.279
+   * - the same cells, leaf clusters of at most 32 sinks within 120 um
+     - 4.008
+     - 0.252
+   * - the same cells and clusters, final revision
+     - 4.993
+     - 0.248
+   * - the same cells, leaf clusters of at most 24 sinks within 80 um
+     - 4.419
+     - 0.243
+   * - clock buffers alone, leaf clusters of at most 32 sinks within 120 um
+     - 3.921
+     - 0.283
+   * - own trunk: 15 taps at the centres of k-means groups of the 350 sinks
+       of the ``clk`` pin, joined by halves with ``clkbuf_16``; the builder
+       below the taps and behind every gate
+     - 5.500
+     - 2.358
+   * - the same with ``buf_16``, and a copy of a gate for each group of its
+       registers that spans more than 150 um (751 copies)
+     - 4.490
+     - 1.179
+   * - own H-tree of ``buf_16`` over a 4 x 4 grid of taps, a gate copy for
+       each group of at most 16 registers within 100 um (1,218 copies), all
+       gates ``sdlclkp_4``, the builder below the taps alone
+     - 4.165
+     - 0.795
+   * - the same over an 8 x 4 grid
+     - 4.125
+     - 1.055
+
+A small change of the builder's settings moved its result by up to 1.1 ns, and
+the same setting moved the two revisions in opposite directions (4.008 and
+4.993 ns against 4.734 and 3.894), the same spread that two placements showed
+before, so no setting gives a gain that can be told from it. The own trunks
+reached their taps late: each level of the H-tree drives two branches of 300
+to 650 um and took about 0.45 ns with ``buf_16``, so the taps were reached at
+2.6 ns, and the builder then put four or five levels (about 1.3 ns) between a
+tap and the gates of its region.
+
+To see what the wire itself costs, a chain of repeaters was laid from the
+``clk`` pin along the north band, down channel 3 and along the south band to
+the farthest clock gate (2.35 mm of path; the gate's pin lies 2.37 mm from
+the clock pin in Manhattan distance). The chain alone, root cell
+not counted, took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell and spacing
+     - Chain delay (ns)
+   * - ``clkbuf_16`` every 300 / 450 / 650 um
+     - 2.352 / 1.913 / 1.419
+   * - ``buf_16`` every 400 / 600 / 800 um
+     - 1.617 / 1.204 / 0.963
+   * - ``buf_12`` every 500 um
+     - 1.474
+
+So the distance alone does not rule the target out: a tree that reached every
+gate in about five cell delays (the root, three long levels with few loads
+each, one local level) would, by these chain and trunk figures, leave about
+1 ns for the gate and its registers at the placement estimate; no such tree
+was built. Neither the builder nor our trunks came near it,
+since every branching level carries the wire of all its branches. No tree of
+this pass is kept, and the clock stage is unchanged.
+
 Not done
 --------
 
-* A buffered trunk of our own with a delay cell at each clock gate.
+* A tree built by hand down to the gates: long trunk levels with few loads,
+  one local level of cluster buffers and gates sized for their registers,
+  balanced by delay cells; with the routed repair's leaf splits and tuning
+  taught to keep it.
 * Seeds of the placement, to size the spread of the insertion delay.
