@@ -220,13 +220,14 @@ not counted, took:
    * - ``buf_12`` every 500 um
      - 1.474
 
-So the distance alone does not rule the target out: a tree that reached every
-gate in about five cell delays (the root, three long levels with few loads
-each, one local level) would, by these chain and trunk figures, leave about
-1 ns for the gate and its registers at the placement estimate; no such tree
-was built. Neither the builder nor our trunks came near it,
-since every branching level carries the wire of all its branches. No tree of
-this pass is kept, and the clock stage is unchanged.
+So the distance alone does not rule the target out, but it leaves little
+room. The chains had one load for each cell; the trunk levels above, which
+fan out, took about 0.45 ns each. By these figures a tree with a root cell,
+three fanning trunk levels, one local level of cluster buffers and the gate
+comes to about 3 ns at the placement estimate, before routing, which added
+1.2 to 1.5 ns to the builder's trees in pass 8. No such tree was built, so
+this is a reckoning, not a result. No tree of this pass is kept, and the
+clock stage is unchanged.
 
 Not done
 --------
