@@ -129,7 +129,7 @@ root, so that its registers are clocked with those of ``clk``. Its insertion
 therefore follows that of ``clk``.
 
 Pass 12: builder settings, own trunks and the wire
--------------------------------------------------
+--------------------------------------------------
 
 We built the tree again on the committed placements of pass 8 (the clock
 tree stage alone, 4 threads, one run each), with the change made in a copy of
@@ -192,6 +192,23 @@ ns (final) later than these estimates.
    * - the same over an 8 x 4 grid
      - 4.125
      - 1.055
+   * - a tree built by hand down to the gates: gate copies as above, each
+       gate ``sdlclkp_4`` behind more than 8 registers and ``sdlclkp_2``
+       otherwise, a ``clkbuf_16`` for each group of at most 12 sinks within
+       120 um (383 groups), a ``buf_16`` for each cell of a 4 x 4 grid, one
+       for each quadrant, one at the centre and a root at the pin
+     - 4.039
+     - 1.135
+   * - the same over a 6 x 4 grid
+     - 3.940
+     - 1.086
+   * - the same groups joined by a tree of ``buf_16`` that halves them until
+       a cell drives at most six
+     - 4.304
+     - 0.947
+   * - groups of at most 20 sinks within 150 um (309 groups), the same tree
+     - 4.232
+     - 0.931
 
 A small change of the builder's settings moved its result by up to 1.1 ns, and
 the same setting moved the two revisions in opposite directions (4.008 and
@@ -200,7 +217,12 @@ before, so no setting gives a gain that can be told from it. The own trunks
 reached their taps late: each level of the H-tree drives two branches of 300
 to 650 um and took about 0.45 ns with ``buf_16``, so the taps were reached at
 2.6 ns, and the builder then put four or five levels (about 1.3 ns) between a
-tap and the gates of its region.
+tap and the gates of its region. The trees built by hand down to the gates
+were no earlier than the builder's best and spread their registers over
+about 1 ns, since nothing balanced them: on the grid tree the centre cell
+took 0.77 ns, a quadrant cell 0.87 ns and a grid cell that drove 38 groups
+1.02 ns, and on the tree of sixes a cell that drove eight children across the
+core took 1.34 ns.
 
 To see what the wire itself costs, a chain of repeaters was laid from the
 ``clk`` pin along the north band, down channel 3 and along the south band to
@@ -220,20 +242,24 @@ not counted, took:
    * - ``buf_12`` every 500 um
      - 1.474
 
-So the distance alone does not rule the target out, but it leaves little
-room. The chains had one load for each cell; the trunk levels above, which
-fan out, took about 0.45 ns each. By these figures a tree with a root cell,
-three fanning trunk levels, one local level of cluster buffers and the gate
-comes to about 3 ns at the placement estimate, before routing, which added
-1.2 to 1.5 ns to the builder's trees in pass 8. No such tree was built, so
-this is a reckoning, not a result. No tree of this pass is kept, and the
+So the distance alone does not rule the target out, but a tree must also
+charge the wire of every branch. The ``buf_16`` chains took 0.32, 0.40 and
+0.48 ns a stage for 400, 600 and 800 um of wire, about 0.16 ns and 0.4 ns
+more for each millimetre. Counted that way, an H-tree from the middle of the
+core down to groups of about 135 by 84 um (eight levels, each driving two
+branches, from 540 down to 84 um) takes about 2.2 ns; with the 700 um from
+the pin to the middle (0.44 ns), a group buffer (about 0.3 ns) and a gate
+(about 0.5 ns) it comes to about 3.4 ns at the placement estimate, before
+balancing and before routing, which added 1.2 to 1.5 ns to the builder's
+trees in pass 8. That is a reckoning from the chains, not a built tree, but it
+puts the target at the edge of what a tree from the pin at the middle of the
+north edge can reach at the slow corner. No tree of this pass is kept, and the
 clock stage is unchanged.
 
 Not done
 --------
 
-* A tree built by hand down to the gates: long trunk levels with few loads,
-  one local level of cluster buffers and gates sized for their registers,
-  balanced by delay cells; with the routed repair's leaf splits and tuning
-  taught to keep it.
+* A hand-built tree balanced by delay cells, with the routed repair's leaf
+  splits and tuning taught to keep it; by the reckoning above it would still
+  lie near the target before routing.
 * Seeds of the placement, to size the spread of the insertion delay.
