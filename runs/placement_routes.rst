@@ -934,6 +934,12 @@ clock arrival and no slack row at the slow, typical and fast corners on
 either revision, against all 512 in the functional mode, so the pending row
 on shift timing stands.
 
+Pass 13 ran the same timing checks of sign-off 1.6d on the same layouts once
+more. Setup and hold read as before (+0.226 and +0.095 ns on the base, +0.136
+and +0.123 ns on the final revision), and in shift mode the 512 read capture
+registers again had no clock arrival at any corner on either revision, against
+all 512 in the functional mode.
+
 What is still open
 ------------------
 
