@@ -940,6 +940,12 @@ and +0.123 ns on the final revision), and in shift mode the 512 read capture
 registers again had no clock arrival at any corner on either revision, against
 all 512 in the functional mode.
 
+Pass 14 ran them once more, with sign-off still at 1.6d, and read the same:
+setup and hold +0.226 and +0.095 ns on the base and +0.136 and +0.123 ns on
+the final revision, and none of the 512 read capture registers clocked in
+shift mode at the slow, typical or fast corner on either revision, against
+all 512 in the functional mode.
+
 What is still open
 ------------------
 
