@@ -338,6 +338,27 @@ estimate.
      - 2,223 placed, 2,436 behind the tree (0)
      - 0 (router and sign-off)
      - 616,185 (45.6%)
+   * - placement_routes, pass 15, base (make signoff with the read-back of
+       the central tables by column; not kept)
+     - routed as in pass 8, two port registers moved; stopped at the flow's
+       route check (clock slew at typical 0.237 ns); later repair trials in
+       the record
+     - +0.256 placed, +0.021 routed
+     - 0.000
+     - +0.078 placed, +0.134 routed (ff)
+     - 357 placed, 73 behind the tree (0)
+     - 0 (router)
+     - 557,868 (41.3%)
+   * - placement_routes, pass 15, final (make signoff with the read-back of
+       the central tables by column; not kept)
+     - routed as in pass 8, two port registers moved; the flow's route check
+       met the clock slew (0.138 ns); sign-off not run on this layout
+     - +0.271 placed, +0.045 routed
+     - 0.000
+     - +0.081 placed, +0.125 routed (ff)
+     - 2,403 placed, 4,767 behind the tree (0)
+     - 0 (router)
+     - 623,407 (46.1%)
 
 The records are "Synthesis size and the choice of NSEG", "Placement at
 NSEG = 16", "Congestion fallback for the register tables", "Readback chain
