@@ -359,6 +359,25 @@ estimate.
      - 2,403 placed, 4,767 behind the tree (0)
      - 0 (router)
      - 623,407 (46.1%)
+   * - placement_routes, pass 15, base (make signoff at the pass 8 RTL with
+       the scan data ports' registers counted and a 25% slew margin; not
+       kept)
+     - routed as in pass 8, no port register moved; SIGNOFF PASS
+     - +0.035 (sign-off +0.220)
+     - 0.000
+     - +0.098 (ff; sign-off +0.088)
+     - 147 placed, 1,091 behind the tree (0)
+     - 0 (router and sign-off)
+     - 576,284 (42.6%)
+   * - placement_routes, pass 15, final (the same; not kept)
+     - routed as in pass 8, seven port registers moved; sign-off: all but
+       clocks (clock slew at typical, 1 pin) passed
+     - +0.045 (sign-off +0.166)
+     - 0.000
+     - +0.136 (ff; sign-off +0.121)
+     - 2,351 placed, 2,315 behind the tree (0)
+     - 0 (router and sign-off)
+     - 624,837 (46.2%)
 
 The records are "Synthesis size and the choice of NSEG", "Placement at
 NSEG = 16", "Congestion fallback for the register tables", "Readback chain
