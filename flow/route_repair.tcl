@@ -2,6 +2,13 @@ set ::clock_tree_built 1
 set corners {slow fast typical}
 source [file join [file dirname [info script]] route_setup.tcl]
 
+# SLEW LIMIT
+# Every repair of this stage, the hold repair among them, keeps the slew margin
+# under the constraints' limit, which each reading of the constraints sets
+# again.
+set repair_slew_limit [expr {$design_slew_limit * (100 - $route_slew_margin) / 100.0}]
+set_max_transition $repair_slew_limit [current_design]
+
 # PARASITICS
 # Extracted from the routed wires, with the largest RC at the slow corner and the
 # smallest at the fast one, as sign-off reads them.
@@ -45,7 +52,7 @@ proc repair {cluster_size timing {clock_step leaves}} {
     # repair. On the first routed final revision sign-off found 659 scan enable
     # pins over the slew limit.
     unset_case_analysis [get_ports [list $::scan_enable test_mode]]
-    repair_design -slew_margin $::route_slew_margin
+    repair_design
     set_case_analysis 0 [get_ports [list $::scan_enable test_mode]]
     repair_timing -setup
   }
@@ -90,7 +97,18 @@ proc repair {cluster_size timing {clock_step leaves}} {
 # flip-flops with the same detour behind it (0.18 pF, 0.350 ns at typical).
 # A net still slow in a later round is split again, two sinks to a buffer, and
 # then one.
+#
+# A split puts one more cell on the clock path of every sink of the net, and
+# on the routed layouts of pass 8 the splits and the tuning of the tree that
+# had to make up for them took the clk skew at the slow corner from 0.614 and
+# 0.468 ns after detailed routing to 0.897 and 1.079 ns. So the driver of a
+# slow leaf first grows a size, and a driver at its largest size gets a copy
+# for the farther half of its sinks (see copy_leaf_driver). Only a net that
+# neither mends is split.
 set leaf_cluster_size 4
+set clock_buffer_sizes {1 2 4 8 16}
+set plain_buffer_sizes {1 2 4 6 8 12 16}
+set clock_gate_sizes {1 2 4}
 
 # Sinks {name x y} in groups of about size, by a few rounds of k-means from
 # sinks spread along x.
@@ -151,9 +169,108 @@ proc slow_clock_leaves {} {
   return $slow_leaves
 }
 
+# The driver of a slow leaf, a buffer or a clock gate, one size up. Returns 1
+# if it grew.
+proc grow_leaf_driver {net_name} {
+  set driver [[$::block findNet $net_name] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(sky130_fd_sc_hd__clkbuf_)([0-9]+)$} $master -> prefix size]} {
+    set sizes $::clock_buffer_sizes
+  } elseif {[regexp {^(sky130_fd_sc_hd__buf_)([0-9]+)$} $master -> prefix size]} {
+    set sizes $::plain_buffer_sizes
+  } elseif {[regexp {^(sky130_fd_sc_hd__sdlclkp_)([0-9]+)$} $master -> prefix size]} {
+    set sizes $::clock_gate_sizes
+  } else {
+    return 0
+  }
+  set index [lsearch -exact $sizes $size]
+  if {$index < 0 || $index == [llength $sizes] - 1} {
+    return 0
+  }
+  set grown $prefix[lindex $sizes [expr {$index + 1}]]
+  replace_cell [get_cells [$inst getName]] $grown
+  puts "slow clock leaf $net_name: driver [$inst getName] grown to $grown"
+  return 1
+}
+
+# A copy of a buffer that drives a slow leaf, on the buffer's own input net and
+# beside it, takes over the farther half of its sinks, so that the sinks keep
+# the number of cells on their clock path. A copy at the middle of the farther
+# half lengthened the net in front of it, and on the base of pass 16 the sinks
+# behind that net came up to 0.45 ns later. The copy's net is named apart from
+# the copy, since a SPEF file that gives a net and an instance one name lost
+# the net's parasitics in sign-off. Returns 1 if a copy was made.
+set leaf_copies 0
+
+proc copy_leaf_driver {net_name} {
+  set net [$::block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set inst [$driver getInst]
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return 0
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lappend sinks [list $iterm [um $pin_x] [um $pin_y]]
+  }
+  if {[llength $sinks] < 2} {
+    return 0
+  }
+
+  lassign [$inst getLocation] driver_x driver_y
+  set far {}
+  set far_distance -1
+  foreach group [cluster_sinks $sinks [expr {int(ceil([llength $sinks] / 2.0))}]] {
+    set x [mean [lmap sink $group {lindex $sink 1}]]
+    set y [mean [lmap sink $group {lindex $sink 2}]]
+    set distance [expr {abs($x - [um $driver_x]) + abs($y - [um $driver_y])}]
+    if {$distance > $far_distance} {
+      set far $group
+      set far_distance $distance
+      set far_x $x
+      set far_y $y
+    }
+  }
+  if {[llength $far] == [llength $sinks]} {
+    return 0
+  }
+
+  incr ::leaf_copies
+  set copy [odb::dbInst_create $::block [$inst getMaster] clock_copy_$::leaf_copies]
+  set copy_net [odb::dbNet_create $::block clock_copy_net_$::leaf_copies]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [$input getNet]
+  [$copy findITerm X] connect $copy_net
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation $driver_x $driver_y
+  $copy setPlacementStatus PLACED
+  puts [format "slow clock leaf %s: driver %s copied as %s for %d of %d sinks round %.0f %.0f um" \
+    $net_name [$inst getName] [$copy getName] [llength $far] [llength $sinks] $far_x $far_y]
+  return 1
+}
+
 proc split_clock_leaves {cluster_size} {
   set slow_leaves [slow_clock_leaves]
   foreach net_name [dict keys $slow_leaves] {
+    if {[grow_leaf_driver $net_name] || [copy_leaf_driver $net_name]} {
+      continue
+    }
     set sinks {}
     foreach iterm [[$::block findNet $net_name] getITerms] {
       if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
@@ -171,7 +288,7 @@ proc split_clock_leaves {cluster_size} {
         -location [list $x $y] -buffer_name clock_leaf -net_name clock_leaf
     }
   }
-  puts "clock leaves split: [dict size $slow_leaves]"
+  puts "slow clock leaves: [dict size $slow_leaves]"
 }
 
 # PORT REGISTERS
@@ -179,8 +296,9 @@ proc split_clock_leaves {cluster_size} {
 # input port or gives data to an output port, through logic alone, within 0.5 ns
 # of their mean at each corner (port skew). Those registers, clock gates whose
 # enable comes from a port among them, are found by walking the netlist from
-# the ports; the clock ports, scan ports, test mode and the resets, which the
-# functional mode holds or times by a delay alone, are left out.
+# the ports; the clock ports, scan enable, test mode and the resets, which the
+# functional mode holds or times by a delay alone, are left out. The registers
+# at the ends of the scan chains count, as sign-off counts them.
 set port_skew_aim 0.4
 
 proc is_register {inst} {
@@ -188,7 +306,7 @@ proc is_register {inst} {
 }
 
 proc port_registers {} {
-  set skip [concat $::scan_clocks [list $::scan_enable $::scan_in_port $::scan_out_port test_mode rst_n axi_rst_n]]
+  set skip [concat $::scan_clocks [list $::scan_enable test_mode rst_n axi_rst_n]]
   set registers {}
   set seen {}
   set queue {}
@@ -318,29 +436,10 @@ proc move_port_clocks {} {
 # typical (limit 150). A split would put a buffer in front of the moved
 # registers and make them late again, so the buffer that drives each slow
 # clock leaf grows a size instead, which also brings its sinks earlier.
-set clock_buffer_sizes {1 2 4 8 16}
-
 proc strengthen_clock_leaves {} {
   set grown 0
   foreach net_name [dict keys [slow_clock_leaves]] {
-    set driver [[$::block findNet $net_name] getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(sky130_fd_sc_hd__(clk)?buf_)([0-9]+)$} [[$inst getMaster] getName] -> prefix - size]} {
-      puts "slow clock leaf $net_name: driver [$inst getName] is no buffer"
-      continue
-    }
-    set index [lsearch -exact $::clock_buffer_sizes $size]
-    if {$index < 0 || $index == [llength $::clock_buffer_sizes] - 1} {
-      puts "slow clock leaf $net_name: driver [$inst getName] has no larger size among $::clock_buffer_sizes"
-      continue
-    }
-    set master $prefix[lindex $::clock_buffer_sizes [expr {$index + 1}]]
-    replace_cell [get_cells [$inst getName]] $master
-    puts "slow clock leaf $net_name: driver [$inst getName] grown to $master"
-    incr grown
+    incr grown [grow_leaf_driver $net_name]
   }
   return $grown
 }
@@ -526,10 +625,27 @@ if {$violations == 0 && ![clean]} {
 # (route_repair_clock_tree, which returns the violations that its route
 # leaves). That tuning judges the registers' clock pins only and left clock
 # gates' clock pins at up to 0.295 ns of slew at typical, so the slow leaves
-# are split again behind it, four sinks to a buffer, then two, then one, and
-# the router's repair of routed timing runs once more where setup, hold or slew
-# is left.
-if {$violations == 0 && [llength [info commands route_repair_clock_tree]] > 0} {
+# are mended again behind it, and the router's repair of routed timing runs
+# once more where setup, hold or slew is left.
+#
+# The tuning slows the early branches, so it adds insertion delay, and the
+# leaves that it leaves slow add cells again. It runs only where the skew is
+# over the target, as a trial that is kept only if the skew falls: on the
+# final revision of pass 8 it went from 1.412 to 0.822 ns in its own reading,
+# and the leaves mended behind it took the skew back to 1.079 ns.
+proc clock_skew {corner} {
+  set times [dict values [dict get [clock_arrivals $corner] clk]]
+  return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+
+set skew_before [clock_skew slow]
+lappend lines [format "clock_skew_before_tuning_ns %.3f" $skew_before]
+if {$violations == 0 && $skew_before > $skew_limit && [llength [info commands route_repair_clock_tree]] > 0
+    && [llength [info commands route_repair_begin]] > 0} {
+  # The tuning keeps to the constraints' own slew limit: under the repair's, its
+  # first round on the base of pass 16 left 11 pins over and was taken back.
+  route_repair_begin
+  set_max_transition $design_slew_limit [current_design]
   set violations [route_repair_clock_tree]
   set how hook
   write_stage 10_route_repair
@@ -546,7 +662,22 @@ if {$violations == 0 && [llength [info commands route_repair_clock_tree]] > 0} {
     write_stage 10_route_repair
     load_parasitics
   }
+
+  # Taken back with its wires, the design is routed once more on them, which
+  # restores the router's patches that extraction drops.
+  set skew_after [clock_skew slow]
+  lappend lines [format "clock_skew_after_tuning_ns %.3f" $skew_after]
+  if {$violations == 0 && $skew_after < $skew_before} {
+    route_repair_keep
+  } else {
+    puts [format "clock tuning taken back: skew %.3f ns against %.3f ns before" $skew_after $skew_before]
+    route_repair_undo
+    lassign [route] violations how
+    write_stage 10_route_repair
+    load_parasitics
+  }
 }
+
 # Port registers left late by the tree go up their clock paths (see PORT
 # REGISTERS), with hold repaired behind them; the drivers of clock leaves that
 # the moves left slow grow, up to two rounds; and the router's repair runs once

@@ -34,10 +34,15 @@ set tree_root_buffer sky130_fd_sc_hd__clkbuf_16
 set leaf_slew_limit 0.14
 set clock_leaf_cell sky130_fd_sc_hd__clkbuf_8
 
-# Share of each slew limit, in percent, that the repair on the routed wires keeps
-# in hand: without one, sign-off found 2 pins up to 0.004 ns (base) and 9 pins up
-# to 0.036 ns (final) over the 0.75 ns limit at the slow corner.
-set route_slew_margin 5
+# Share of the constraints' slew limit, in percent, that the repair on the
+# routed wires keeps in hand: without one, sign-off found 2 pins up to 0.004 ns
+# (base) and 9 pins up to 0.036 ns (final) over the 0.75 ns limit at the slow
+# corner. With 5%, its extraction read 0.767 ns at the end of a 500 um net that
+# the flow put at 0.598 ns (pass 15). The margin holds for the hold repair too:
+# with 25% on the slew repair alone, a hold buffer chain of pass 16 was left at
+# 0.729 ns in the flow's reading and 0.768 ns in sign-off's.
+set design_slew_limit 0.75
+set route_slew_margin 25
 
 # The cell that lengthens the axi_clk tree at its root and delays the SRAM clock
 # pins, about 0.2 ns at the slow corner.

@@ -36,6 +36,9 @@ proc read_constraints {} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
+  if {[info exists ::repair_slew_limit]} {
+    set_max_transition $::repair_slew_limit [current_design]
+  }
 }
 
 read_constraints
