@@ -60,6 +60,8 @@ proc repair {cluster_size timing {clock_step leaves}} {
   # it left the final revision 0.033 ns short of hold at the fast corner.
   if {$clock_step eq "ports"} {
     move_port_clocks
+  } elseif {$clock_step eq "sram"} {
+    trim_sram_clocks
   } elseif {$clock_step eq "drivers"} {
     strengthen_clock_leaves
   } else {
@@ -444,6 +446,74 @@ proc strengthen_clock_leaves {} {
   return $grown
 }
 
+# SRAM CLOCK PINS
+# The delay cells in front of each SRAM clock pin were counted on the
+# placement's estimate, to meet the mean of the pin's capture registers. On the
+# routed base of pass 16 four pins came 0.17 to 0.33 ns after that mean, and
+# the latest of them set the clk skew. A pin later than its capture registers
+# by more than half the delay cell in front of it loses that cell, and the next,
+# until it is not. Returns the late pins, as {pin offset} pairs, or with trim
+# set the number of cells taken out.
+proc late_sram_clocks {{trim 0}} {
+  set arrivals [dict get [clock_arrivals slow] clk]
+  set late {}
+  set removed 0
+  dict for {bank inst} $::sram_insts {
+    foreach port {0 1} {
+      set sram_pin "[$inst getName]/clk$port"
+      set captures {}
+      dict for {pin time} $arrivals {
+        if {[string first "u_bank_$bank.cap$port\[" $pin] == 0} {
+          lappend captures $time
+        }
+      }
+      if {[llength $captures] == 0 || ![dict exists $arrivals $sram_pin]} {
+        error "no clock arrival at $sram_pin or its capture registers"
+      }
+      set offset [expr {[dict get $arrivals $sram_pin] - [mean $captures]}]
+      set iterm [$inst findITerm clk$port]
+      while {1} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set cell [$driver getInst]
+        if {[[$cell getMaster] getName] ne $::clock_delay_cell || ![string match clock_delay* [$cell getName]]} {
+          break
+        }
+        set input [$cell findITerm A]
+        set cell_delay [expr {[lindex [pin_arrival [instance_pin [$cell getName] X]] 1]
+          - [lindex [pin_arrival [instance_pin [$cell getName] A]] 1]}]
+        if {$offset <= $cell_delay / 2.0} {
+          break
+        }
+        if {!$trim} {
+          lappend late [list $sram_pin $offset]
+          break
+        }
+        set output_net [$driver getNet]
+        foreach sink [$output_net getITerms] {
+          if {[$sink isInputSignal]} {
+            $sink disconnect
+            $sink connect [$input getNet]
+          }
+        }
+        puts [format "SRAM clock pin %s: %.3f ns after its capture registers, delay cell %s taken out" \
+          $sram_pin $offset [$cell getName]]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output_net
+        set offset [expr {$offset - $cell_delay}]
+        incr removed
+      }
+    }
+  }
+  return [expr {$trim ? $removed : $late}]
+}
+
+proc trim_sram_clocks {} {
+  return [late_sram_clocks 1]
+}
+
 proc late_port_registers {} {
   set late 0
   set arrivals {}
@@ -615,6 +685,12 @@ if {$violations == 0 && ![clean]} {
   } else {
     lassign [repair_round round2 [expr {$leaf_cluster_size / 2}] 1] violations how
   }
+}
+
+set late_srams [late_sram_clocks]
+lappend lines "late_sram_clock_pins [llength $late_srams]"
+if {$violations == 0 && [llength $late_srams] > 0} {
+  lassign [repair_round sram 0 0 sram] violations how
 }
 
 # CLOCK SKEW
