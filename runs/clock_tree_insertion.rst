@@ -256,10 +256,148 @@ puts the target at the edge of what a tree from the pin at the middle of the
 north edge can reach at the slow corner. No tree of this pass is kept, and the
 clock stage is unchanged.
 
+Pass 16: the repair on the routed wires
+---------------------------------------
+
+The routed trees of pass 8 came out 1.17 ns (base) and 1.45 ns (final) later
+than the builder's estimates, and we took that for the cost of the wire. The
+flow's own extraction of the pass 8 detailed routes, before any repair, shows
+otherwise: ``clk`` arrives at 4.649 to 5.263 ns on the base (skew 0.614 ns)
+and at 3.817 to 4.285 ns on the final revision (0.468 ns). Routing adds 0.53
+and 0.39 ns. The rest comes from the repair on the routed wires.
+
+That stage split every clock leaf whose pins read over 0.14 ns of slew at
+typical, four sinks to a buffer, which puts one more cell on the clock path of
+every sink of the leaf. The slow leaves were long nets (500 to 716 um) from a
+``buf_12``, ``buf_16`` or ``clkbuf_16`` to a few clock gates. Behind the splits
+the tree's tuning slowed the early branches (428 clock cells resized on the
+base, mostly to smaller sizes), and the leaves that it left slow were split
+again: 38 on the final revision. On the final revision the tuning took the
+skew from 1.412 to 0.822 ns in its own reading, and the splits behind it took
+it back to 1.079 ns.
+
+We ran the repair stage again from the pass 8 detailed routes with changes in
+a copy of the flow scripts (4 threads, one run each), and read the flow's
+clock report at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair on the routed wires
+     - Base insertion / skew (ns)
+     - Final insertion / skew (ns)
+   * - none (detailed route of pass 8, extracted)
+     - 5.263 / 0.614
+     - 4.285 / 0.468
+   * - the committed stage (pass 8)
+     - 5.902 / 0.897
+     - 5.340 / 1.079
+   * - A: a slow leaf's driver grows a size before any split; tuning judged
+       by register clock slew (0.185 ns)
+     - 5.532 / 0.664
+     - 4.968 / 0.979
+   * - B: as A, and a driver at its largest size gets a copy on its input
+       net at the middle of the farther half of its sinks; slew aim 0.17 ns
+     - 5.634 / 0.711
+     - 4.362 / 0.557
+   * - C: B without tuning
+     - 5.599 / 1.081
+     - 4.362 / 0.557
+   * - D: B with the tuning run only over 0.6 ns of skew, and kept only if
+       the skew falls
+     - 5.634 / 0.711
+     - 4.362 / 0.557 (no tuning)
+   * - E: D with the scan data ports' registers among the port registers and
+       a slew margin of 25% in place of 5%
+     - 5.662 / 0.727
+     - 4.385 / 0.579
+   * - G: E with every repair of the stage, hold included, under the lowered
+       slew limit, and the tuning under the constraints' own
+     - 5.778 / 0.743
+     - 4.386 / 0.580
+   * - H: G with the copy beside its driver
+     - 5.571 / 0.609
+     - 4.320 / 0.558
+
+The timing checks of sign-off 1.6d (``--only timing``) read the layouts of B
+to H. On B the copies' nets had no parasitics, because each net had the name
+of its copy and the SPEF file's name map then gave one name to two objects;
+from D on the nets are named apart. D and E failed the base on slew at the
+slow corner (0.7646 and 0.7681 ns at a hold buffer chain, limit 0.75 ns),
+which the hold repair had built at 0.729 ns in the flow's reading, over the
+slew repair's margin; G holds every repair to the margin. With the limit also
+in force during the tuning (F), the tuning's first round broke it at 11 pins
+and was taken back (base 5.600 / 1.081 ns). In B to G the copy at the middle
+of the farther half lengthened the net in front of it, and in C the base's
+sinks behind that net came up to 0.45 ns later than after the detailed route;
+beside its driver (H) the copy left the net in front as it was. G (base) and H (both
+revisions) passed all timing checks: H read setup +0.473 ns and hold +0.112
+ns on the base, and +0.205 ns and +0.120 ns on the final revision.
+
+H went into the flow (commits "Mend slow clock leaves without an added
+stage, and keep tuning only where skew falls" and "Judge the routed tree's
+tuning by register clock slew and drop the repair's own slew margin"). Its
+``make signoff`` run (7 threads for the layout, 12 for sign-off) rebuilt the
+clock tree and the routes as in pass 8 and gave the same clock figures as the
+trial: ``clk`` 5.571 ns and 0.609 ns on the base, 4.320 ns and 0.558 ns on
+the final revision, with 0.139 and 0.146 ns of clock slew at typical and no
+port register late. Both revisions ended in SIGNOFF PASS (29 checks passed;
+setup +0.473 and +0.205 ns, hold +0.112 and +0.120 ns). The own clock check
+failed on the insertion delay of both revisions and on the base's skew, 0.610
+ns in its reading. The flow script was edited for the next step while that
+run was still going, and make rebuilt the final revision's repair stage with
+the edit before the own checks of that revision, so those checks read the
+layout of pass 17, not the one that sign-off read.
+
+The base's latest sink was the clock pin of ``u_bank_b2``'s port 0, 0.332 ns
+after its capture registers; three more SRAM clock pins came 0.151 to 0.257
+ns after theirs. Their delay cells were counted on the placement's estimate.
+The repair on the routed wires now takes delay cells out of a late pin's
+chain while the pin is more than half a cell late (commit "Take delay cells
+out in front of SRAM clock pins that come late on the routed wires"). Tried
+from the same detailed route, it took out five cells on the base before the
+tuning and two on the final revision, and the base reached 5.579 ns and
+0.563 ns (final 4.320 and 0.558 ns); sign-off's timing checks passed on the
+base (setup +0.396 ns, hold +0.095 ns).
+
+Pass 17 is ``make signoff`` on that commit (7 and 12 threads). The layouts
+repeat the trial: on the base five delay cells came out, and on the final
+revision two, the same two as in the trial. Both revisions ended in SIGNOFF
+PASS (29 checks passed), and the own clock check read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` at the slow corner (own clock check)
+     - Base insertion / skew (ns)
+     - Final insertion / skew (ns)
+   * - pass 8
+     - 5.902 / 0.897
+     - 5.340 / 1.079
+   * - pass 16
+     - 5.569 / 0.610
+     - 4.320 / 0.558 (the pass 17 layout, see above)
+   * - pass 17
+     - 5.576 / 0.562
+     - 4.320 / 0.558
+
+Sign-off read setup +0.396 ns and hold +0.095 ns on the base and +0.205 ns
+and +0.120 ns on the final revision. ``axi_clk`` follows ``clk`` through its
+delay cells, at 4.918 and 4.111 ns. Skew now meets 0.6 ns at every corner on
+both revisions; at typical ``clk`` reads 3.032 ns and 0.331 ns on the base
+and 2.356 ns and 0.291 ns on the final revision.
+
+The insertion delay still misses 3.5 ns on both revisions. Most of it is the
+builder's own tree (4.73 and 3.89 ns at the placement estimate), as measured
+in pass 12.
+
 Not done
 --------
 
-* A hand-built tree balanced by delay cells, with the routed repair's leaf
-  splits and tuning taught to keep it; by the reckoning above it would still
-  lie near the target before routing.
+* A hand-built tree balanced by delay cells; by the reckoning of pass 12 it
+  would still lie near the target before routing. Since pass 16 the repair on
+  the routed wires adds no stage to a tree where growing or copying a leaf's
+  driver mends its slew.
 * Seeds of the placement, to size the spread of the insertion delay.
+* Balancing the SRAM clock pins again on the routed wires (their delay cells
+  are set on the estimate before routing).

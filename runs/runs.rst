@@ -378,6 +378,45 @@ estimate.
      - 2,351 placed, 2,315 behind the tree (0)
      - 0 (router and sign-off)
      - 624,837 (46.2%)
+   * - clock_tree_insertion, pass 16, base (make signoff; leaf drivers
+       grown or copied, tuning kept only where skew falls, 25% slew margin
+       on every repair)
+     - routed, no port register late; SIGNOFF PASS; own clock check: clk
+       5.569 ns / 0.610 ns
+     - +0.274 (sign-off +0.473)
+     - 0.000
+     - +0.122 (ff; sign-off +0.112)
+     - 147 placed, 1,091 behind the tree (0)
+     - 0 (router and sign-off)
+     - 573,020 (42.4%)
+   * - clock_tree_insertion, pass 16, final (the same)
+     - routed, no port register late; SIGNOFF PASS; clk 4.320 ns / 0.558 ns
+       (route check)
+     - sign-off +0.205
+     - 0.000
+     - sign-off +0.120
+     - 2,351 placed, 2,315 behind the tree (0)
+     - 0 (router and sign-off)
+     - not read (the layout was rebuilt before its reports were copied)
+   * - clock_tree_insertion, pass 17, base (make signoff; late SRAM clock
+       pins lose delay cells)
+     - routed, five delay cells out, no port register late; SIGNOFF PASS;
+       own clock check: clk 5.576 ns / 0.562 ns
+     - +0.281 (sign-off +0.396)
+     - 0.000
+     - +0.127 (ff; sign-off +0.095)
+     - 147 placed, 1,091 behind the tree (0)
+     - 0 (router and sign-off)
+     - 573,076 (42.4%)
+   * - clock_tree_insertion, pass 17, final (the same)
+     - routed, two delay cells out, no port register late; SIGNOFF PASS;
+       own clock check: clk 4.320 ns / 0.558 ns
+     - +0.029 (sign-off +0.205)
+     - 0.000
+     - +0.136 (ff; sign-off +0.120)
+     - 2,351 placed, 2,315 behind the tree (0)
+     - 0 (router and sign-off)
+     - 616,475 (45.6%)
 
 The records are "Synthesis size and the choice of NSEG", "Placement at
 NSEG = 16", "Congestion fallback for the register tables", "Readback chain
