@@ -417,6 +417,25 @@ estimate.
      - 2,351 placed, 2,315 behind the tree (0)
      - 0 (router and sign-off)
      - 616,475 (45.6%)
+   * - placement_routes, pass 18, base (make signoff on pass 17 with 150
+       rounds of the global router; not kept)
+     - routed, no port register late; SIGNOFF PASS; own clock check: clk
+       5.214 ns / 0.699 ns
+     - +0.230 (sign-off +0.345)
+     - 0.000
+     - +0.138 (ff; sign-off +0.133)
+     - 66 placed, 271 behind the tree (0)
+     - 0 (router and sign-off)
+     - 575,331 (42.6%)
+   * - placement_routes, pass 18, final (the same; not kept)
+     - routed, no port register late; SIGNOFF PASS; own clock check: clk
+       4.348 ns / 0.603 ns
+     - +0.007 (sign-off +0.123)
+     - 0.000
+     - +0.138 (ff; sign-off +0.120)
+     - 2,223 placed, 2,436 behind the tree (0)
+     - 0 (router and sign-off)
+     - 604,871 (44.7%)
 
 The records are "Synthesis size and the choice of NSEG", "Placement at
 NSEG = 16", "Congestion fallback for the register tables", "Readback chain
