@@ -436,6 +436,24 @@ estimate.
      - 2,223 placed, 2,436 behind the tree (0)
      - 0 (router and sign-off)
      - 604,871 (44.7%)
+   * - placement_routes, pass 20, base (make signoff on pass 17 with the
+       read-back of the central tables by column; not kept)
+     - routed; route check: clk 3.789 ns / 0.547 ns; the sign-off run was
+       cut off by a machine stop and not repeated
+     - +0.256 placed; routed not read
+     - 0.000 placed
+     - not read
+     - 357 placed; behind the tree not read
+     - 0 (router)
+     - not read (the machine stopped before the reports were copied)
+   * - placement_routes, pass 20, final (the same; not kept)
+     - routed; route check: clk 5.246 ns / 0.667 ns (skew over 0.6 ns)
+     - +0.271 placed; routed not read
+     - 0.000 placed
+     - not read
+     - 2,403 placed; behind the tree not read
+     - 0 (router)
+     - not read
 
 The records are "Synthesis size and the choice of NSEG", "Placement at
 NSEG = 16", "Congestion fallback for the register tables", "Readback chain
