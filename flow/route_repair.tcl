@@ -199,13 +199,15 @@ proc grow_leaf_driver {net_name} {
   return 1
 }
 
-# A copy of a buffer that drives a slow leaf, on the buffer's own input net and
-# beside it, takes over the farther half of its sinks, so that the sinks keep
-# the number of cells on their clock path. A copy at the middle of the farther
-# half lengthened the net in front of it, and on the base of pass 16 the sinks
-# behind that net came up to 0.45 ns later. The copy's net is named apart from
-# the copy, since a SPEF file that gives a net and an instance one name lost
-# the net's parasitics in sign-off. Returns 1 if a copy was made.
+# A copy of a buffer or inverter that drives a slow leaf, on the driver's own
+# input net and beside it, takes over the farther half of its sinks, so that the
+# sinks keep the number of cells on their clock path. A copy at the middle of
+# the farther half lengthened the net in front of it, and on the base of pass 16
+# the sinks behind that net came up to 0.45 ns later. The copy's net is named
+# apart from the copy, since a SPEF file that gives a net and an instance one
+# name lost the net's parasitics in sign-off. Returns 1 if a copy was made. An
+# inverter's copy keeps the polarity, since it takes the same input; its output
+# pin is named as on the driver.
 set leaf_copies 0
 
 proc copy_leaf_driver {net_name} {
@@ -254,7 +256,7 @@ proc copy_leaf_driver {net_name} {
   set copy_net [odb::dbNet_create $::block clock_copy_net_$::leaf_copies]
   $copy_net setSigType CLOCK
   [$copy findITerm A] connect [$input getNet]
-  [$copy findITerm X] connect $copy_net
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
   foreach sink $far {
     set iterm [lindex $sink 0]
     $iterm disconnect
