@@ -14,15 +14,20 @@ set corner_rc [dict create \
 
 # CLOCK TREE
 # Limits at the slow corner, and the clock-pin slew that sign-off allows at
-# typical. Under a clock-path limit of 0.27 ns the builder aimed the leaves at
-# 0.208 ns at the slow corner, which read up to 0.156 ns at typical on the
-# extracted base layout. Under 0.24 ns it aims at about 0.185 ns, which leaves
-# about 0.01 ns to the typical limit. A lower aim adds levels, and insertion
-# delay, to the tree.
+# typical. The clock-path limit sets the builder's aim at the leaves: under
+# 0.27 ns it aimed at 0.208 ns, which read up to 0.156 ns at typical on the
+# extracted base layout, and under 0.24 ns at about 0.185 ns. A lower aim
+# adds levels, and insertion delay, to the tree. Since the repair on the
+# routed wires grows or copies the drivers of slow leaves without adding a
+# stage, a looser aim no longer costs a stage behind the router: under 0.3 ns
+# the builder's clk tree came to 3.93 ns (base) and 3.26 ns (final) at the
+# placement estimate, against 4.73 and 3.89 ns under 0.24 ns, and the repair
+# brought every clock pin within 0.140 ns at typical ("Clock insertion delay in
+# the frozen core", pass 21).
 set insertion_limit 3.5
 set skew_limit 0.6
 set typical_clock_slew_limit 0.150
-set tree_slew 0.24
+set tree_slew 0.3
 set tree_root_buffer sky130_fd_sc_hd__clkbuf_16
 
 # A leaf clock net whose registers see more than this slew at typical behind the
