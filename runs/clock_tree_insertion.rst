@@ -389,7 +389,114 @@ and 2.356 ns and 0.291 ns on the final revision.
 
 The insertion delay still misses 3.5 ns on both revisions. Most of it is the
 builder's own tree (4.73 and 3.89 ns at the placement estimate), as measured
-in pass 12.
+in pass 12. Pass 21 lowers it with a looser aim for the builder.
+
+Pass 21: a looser aim for the builder
+-------------------------------------
+
+The clock-path slew limit of 0.24 ns (see Change) kept the builder's leaves
+fast enough for the clock-pin slew at typical behind the router, at the cost
+of levels. Since pass 16 the repair on the routed wires mends a slow leaf by
+growing or copying its driver, without a stage, so that limit no longer needs
+to hold before the router. We built the tree again on the committed
+placements under other limits (the clock tree stage alone, 7 threads, the flow
+otherwise as committed), each figure from the flow's own clock report at the
+slow corner on wires estimated from the placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock-path slew limit (ns)
+     - Base: ``clk`` insertion / spread (ns), clock cells
+     - Final: ``clk`` insertion / spread (ns), clock cells
+   * - 0.24 (pass 17)
+     - 4.734 / 0.296, 1,641
+     - 3.894 / 0.227, 1,691
+   * - 0.27
+     - 3.839 / 0.288, 1,217
+     - 3.850 / 0.273, 1,677
+   * - 0.30
+     - 3.930 / 0.293, 1,385
+     - 3.264 / 0.283, 1,444
+   * - 0.35
+     - 3.796 / 0.264, 1,286
+     - 3.543 / 0.262, 1,651
+   * - 0.40
+     - 3.095 / 0.246, 1,202
+     - 4.030 / 0.254, 1,368
+   * - 0.50
+     - 3.543 / 0.233, 753
+     - 3.498 / 0.230, 787
+
+Every looser limit gave fewer clock cells and a lower insertion on the base,
+but on the final revision 0.27 ns gave about the same as 0.24 ns and 0.40 ns
+more: the spread of pass 12 remains, and the table does not rank the looser
+limits among themselves. Two trees under 0.3 ns went through the stages
+behind the tree and the flow's route check (7 threads each): one with the
+flow's settings, and one with the builder's own leaf slew limit at 0.23 ns as
+well (3.660 and 3.265 ns at the estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed, slow corner (flow's route check)
+     - Base ``clk`` insertion / skew (ns)
+     - Final ``clk`` insertion / skew (ns)
+   * - 0.3 ns and a leaf slew limit of 0.23 ns
+     - 3.925 / 0.356
+     - 3.725 / 0.648 (over 0.6)
+   * - 0.3 ns
+     - 4.200 / 0.528
+     - 3.552 / 0.546
+
+With the leaf slew limit, the final revision's routed skew was 0.647 ns
+before the tuning of the routed tree; the tuning lowered it to 0.528 ns in its
+own reading, but the slow leaves that it left, mended behind it, took the skew
+to 0.677 ns, and the flow took the tuning back. The latest registers sat in
+the Q tail half along the south edge behind ``buf_2`` and ``buf_4`` leaves, the
+earliest behind ``inv_1`` leaves on the same edge, most of them near x 1,400
+um.
+
+The first route under 0.3 ns stopped in the repair: a slow leaf driven by an
+``inv_16`` could not grow, and its copy was joined by the buffer's output pin
+name, which an inverter lacks. The copy now takes the driver's own output pin
+(commit "Copy an inverter that drives a slow clock leaf through its own output
+pin"). The committed layouts had made no such copy.
+
+The flow now sets the limit to 0.3 ns. Pass 21 is ``make signoff`` on that
+change (7 threads for the layout, 12 for sign-off). Both revisions end in
+SIGNOFF PASS (28 checks passed each): setup +0.414 ns and hold +0.122 ns on
+the base, +0.089 ns and +0.122 ns on the final revision (pass 17: +0.396 and
++0.095 ns, +0.205 and +0.120 ns). The own clock check read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the slow corner (own clock check)
+     - Base insertion / skew (ns)
+     - Final insertion / skew (ns)
+   * - ``clk``, pass 17
+     - 5.576 / 0.562
+     - 4.320 / 0.558
+   * - ``clk``, pass 21
+     - 4.200 / 0.528
+     - 3.552 / 0.546
+   * - ``axi_clk``, pass 17
+     - 4.918 / 0.049
+     - 4.111 / 0.121
+   * - ``axi_clk``, pass 21
+     - 3.990 / 0.140
+     - 3.450 / 0.109
+
+At typical ``clk`` reads 2.308 ns and 0.299 ns on the base and 1.954 ns and
+0.276 ns on the final revision, and the clock-pin slew at typical 0.140 ns on
+both. The tree has 256 fewer clock cells on the base and 247 fewer on the
+final revision at the estimate, and sign-off's power figure fell from 165.4 to
+164.4 mW (base) and from 173.0 to 171.3 mW (final). The global route behind
+the tree lacks 393 tracks on the base (pass 17: 1,091) and 2,464 on the final
+revision (2,315). The final revision's ``axi_clk`` now meets 3.5 ns; ``clk``
+still misses it on both, by 0.70 ns on the base and 0.05 ns on the final
+revision.
 
 Not done
 --------
@@ -401,3 +508,5 @@ Not done
 * Seeds of the placement, to size the spread of the insertion delay.
 * Balancing the SRAM clock pins again on the routed wires (their delay cells
   are set on the estimate before routing).
+* Routes of the other limits of pass 21 (0.27, 0.35, 0.4 and 0.5 ns); only
+  0.3 ns was routed.

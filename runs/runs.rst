@@ -454,6 +454,25 @@ estimate.
      - 2,403 placed; behind the tree not read
      - 0 (router)
      - not read
+   * - clock_tree_insertion, pass 21, base (make signoff; the builder aimed
+       at 0.3 ns of clock-path slew)
+     - routed, no port register late; SIGNOFF PASS; own clock check: clk
+       4.200 ns / 0.528 ns
+     - +0.326 (sign-off +0.414)
+     - 0.000
+     - +0.127 (ff; sign-off +0.122)
+     - 147 placed, 393 behind the tree (0)
+     - 0 (router and sign-off)
+     - 561,561 (41.5%)
+   * - clock_tree_insertion, pass 21, final (the same)
+     - routed, no port register late; SIGNOFF PASS; own clock check: clk
+       3.552 ns / 0.546 ns
+     - +0.069 (sign-off +0.089)
+     - 0.000
+     - +0.126 (ff; sign-off +0.122)
+     - 2,351 placed, 2,464 behind the tree (0)
+     - 0 (router and sign-off)
+     - 612,293 (45.3%)
 
 The records are "Synthesis size and the choice of NSEG", "Placement at
 NSEG = 16", "Congestion fallback for the register tables", "Readback chain
