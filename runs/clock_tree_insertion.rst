@@ -463,6 +463,38 @@ name, which an inverter lacks. The copy now takes the driver's own output pin
 (commit "Copy an inverter that drives a slow clock leaf through its own output
 pin"). The committed layouts had made no such copy.
 
+Since the builder's result moves with the placement, the two limits were
+also compared on placements with the placer's random seed at 2, 3 and 4 (the
+seed changed in a copy of the flow, 7 threads, stages 3 to 6), each at the
+placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement seed
+     - Base ``clk`` insertion (ns), 0.24 / 0.3 ns
+     - Final ``clk`` insertion (ns), 0.24 / 0.3 ns
+   * - 1 (the flow's)
+     - 4.734 / 3.930
+     - 3.894 / 3.264
+   * - 2
+     - 4.805 / 3.561
+     - 4.957 / 3.565
+   * - 3
+     - 3.482 / 3.528
+     - 3.358 / 3.577
+   * - 4
+     - 4.889 / 3.152
+     - 4.825 / 3.471
+   * - mean
+     - 4.478 / 3.543
+     - 4.259 / 3.469
+
+The looser limit gave the earlier tree on six of the eight draws, by 0.63 to
+1.74 ns, and a later one on seed 3 by 0.05 ns (base) and 0.22 ns (final); on
+the mean it saves 0.94 ns on the base and 0.79 ns on the final revision.
+These seeds were not routed.
+
 The flow now sets the limit to 0.3 ns. Pass 21 is ``make signoff`` on that
 change (7 threads for the layout, 12 for sign-off). Both revisions end in
 SIGNOFF PASS (28 checks passed each): setup +0.414 ns and hold +0.122 ns on
@@ -505,7 +537,8 @@ Not done
   would still lie near the target before routing. Since pass 16 the repair on
   the routed wires adds no stage to a tree where growing or copying a leaf's
   driver mends its slew.
-* Seeds of the placement, to size the spread of the insertion delay.
+* Routes of other placement seeds, to size the spread of the routed insertion
+  delay (pass 21 compared seeds 1 to 4 at the placement estimate only).
 * Balancing the SRAM clock pins again on the routed wires (their delay cells
   are set on the estimate before routing).
 * Routes of the other limits of pass 21 (0.27, 0.35, 0.4 and 0.5 ns); only
