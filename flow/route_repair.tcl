@@ -454,8 +454,12 @@ proc strengthen_clock_leaves {} {
 # routed base of pass 16 four pins came 0.17 to 0.33 ns after that mean, and
 # the latest of them set the clk skew. A pin later than its capture registers
 # by more than half the delay cell in front of it loses that cell, and the next,
-# until it is not. Returns the late pins, as {pin offset} pairs, or with trim
-# set the number of cells taken out.
+# until it is not. The first cell of a chain stays, since it drives the pin
+# from beside it: on placement seed 4 of the final revision (pass 21) a pin
+# that lost its only cell hung on its leaf's wire from a driver far away, and
+# its clock slew stayed at 0.255 ns at typical, which copies of that driver
+# beside itself could not mend. Returns the late pins, as {pin offset} pairs,
+# or with trim set the number of cells taken out.
 proc late_sram_clocks {{trim 0}} {
   set arrivals [dict get [clock_arrivals slow] clk]
   set late {}
@@ -484,6 +488,11 @@ proc late_sram_clocks {{trim 0}} {
           break
         }
         set input [$cell findITerm A]
+        set feeder [[$input getNet] getFirstOutput]
+        if {$feeder eq "NULL" || [[[$feeder getInst] getMaster] getName] ne $::clock_delay_cell
+            || ![string match clock_delay* [[$feeder getInst] getName]]} {
+          break
+        }
         set cell_delay [expr {[lindex [pin_arrival [instance_pin [$cell getName] X]] 1]
           - [lindex [pin_arrival [instance_pin [$cell getName] A]] 1]}]
         if {$offset <= $cell_delay / 2.0} {
