@@ -493,7 +493,58 @@ placement estimate:
 The looser limit gave the earlier tree on six of the eight draws, by 0.63 to
 1.74 ns, and a later one on seed 3 by 0.05 ns (base) and 0.22 ns (final); on
 the mean it saves 0.94 ns on the base and 0.79 ns on the final revision.
-These seeds were not routed.
+
+The same seeds were then routed under both limits (stages 6 to 11, 7
+threads), with the flow of commit "Keep the first delay cell in front of an
+SRAM clock pin when trimming late pins" (see below); seed 1 under 0.24 ns is
+pass 17. The flow's route check at the slow corner read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement seed
+     - Base ``clk`` insertion / skew (ns), 0.24 ns; 0.3 ns
+     - Final ``clk`` insertion / skew (ns), 0.24 ns; 0.3 ns
+   * - 1 (the flow's)
+     - 5.576 / 0.562; 4.200 / 0.528
+     - 4.320 / 0.558; 3.552 / 0.546
+   * - 2
+     - 5.226 / 0.472; 3.832 / 0.401
+     - 5.569 / 0.543; 4.214 / 0.607
+   * - 3
+     - 3.692 / 0.379; 3.713 / 0.518
+     - 3.746 / 0.577; 4.078 / 0.589
+   * - 4
+     - 5.237 / 0.524; 3.674 / 0.793
+     - 5.302 / 0.688; 3.960 / 0.651
+   * - mean insertion
+     - 4.933; 3.855
+     - 4.734; 3.951
+
+Routed, the looser limit came earlier on six of the eight draws, by 0.77 to
+1.56 ns, and later on seed 3 (by 0.02 and 0.33 ns); on the mean it saves
+1.08 ns on the base and 0.78 ns on the final revision. No draw meets 3.5 ns
+under either limit. The skew is worse off: under 0.3 ns it misses 0.6 ns on
+three of the six draws of seeds 2 to 4 (0.607, 0.793 and 0.651 ns), under
+0.24 ns on one (0.688 ns), and the flow's own seed meets it under both. The
+skew target is therefore met on the committed layouts but not robustly over
+placement seeds, and less so under the looser limit; the repair on the routed
+wires, not the builder, sets most of that skew (0.652 ns before the tuning on
+seed 4's final revision, 0.236 ns at the estimate). Every one of these routes
+met the clock-pin slew at typical (0.135 to 0.140 ns) and had no route
+violation or antenna.
+
+On seed 4 the final revision first ended at 0.255 ns of clock-pin slew at
+typical under 0.3 ns: the trim of late SRAM clock pins (pass 17) took out the
+only delay cell in front of ``u_bank_a3``'s port 1 clock pin, the pin then hung
+on its leaf's wire from a driver about 290 um away, and the leaf repair copied
+that driver beside itself again and again without effect. Slow leaves mended once
+more behind the trim did not help either (0.217 ns). The trim now keeps the
+first cell of each chain (commit "Keep the first delay cell in front of an
+SRAM clock pin when trimming late pins"), and that layout met the slew
+(0.140 ns). On the flow's own seed no chain had been emptied, and the route
+check of both revisions read the same as before the change.
+
 
 The flow now sets the limit to 0.3 ns. Pass 21 is ``make signoff`` on that
 change (7 threads for the layout, 12 for sign-off). Both revisions end in
@@ -537,8 +588,8 @@ Not done
   would still lie near the target before routing. Since pass 16 the repair on
   the routed wires adds no stage to a tree where growing or copying a leaf's
   driver mends its slew.
-* Routes of other placement seeds, to size the spread of the routed insertion
-  delay (pass 21 compared seeds 1 to 4 at the placement estimate only).
+* More placement seeds than the four of pass 21, and a repair on the routed
+  wires that keeps the skew within 0.6 ns on every seed.
 * Balancing the SRAM clock pins again on the routed wires (their delay cells
   are set on the estimate before routing).
 * Routes of the other limits of pass 21 (0.27, 0.35, 0.4 and 0.5 ns); only

@@ -473,6 +473,17 @@ estimate.
      - 2,351 placed, 2,464 behind the tree (0)
      - 0 (router and sign-off)
      - 612,293 (45.3%)
+   * - clock_tree_insertion, pass 21, final, placement seed 4 (0.3 ns; the
+       trim of late SRAM clock pins keeps the first delay cell)
+     - routed; route check: clk 3.960 ns / 0.651 ns (skew over 0.6 ns),
+       clock slew at typical 0.140 ns (0.255 ns before the trim change);
+       sign-off not run
+     - +0.193
+     - 0.000
+     - +0.129 (ff)
+     - placed not read; 3,208 behind the tree (0)
+     - 0 (router)
+     - 610,993 (45.2%)
 
 The records are "Synthesis size and the choice of NSEG", "Placement at
 NSEG = 16", "Congestion fallback for the register tables", "Readback chain
