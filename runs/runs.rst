@@ -484,6 +484,24 @@ estimate.
      - placed not read; 3,208 behind the tree (0)
      - 0 (router)
      - 610,993 (45.2%)
+   * - placement_routes, pass 22, base (placement seeds 1 to 8, 2 threads; the
+       placed global route again with 20%, 10% and 0% of met1 to met4 held
+       back; a measure only, the flow unchanged)
+     - detailed placement
+     - +0.221 to +0.314
+     - 0.000
+     - +0.075 to +0.084
+     - 147 to 2,558 (20%), 10 to 421 (10%), 0 on every seed (0%); met5 0
+     - not run
+     - 499,893 to 505,681 (37.0 to 37.4%)
+   * - placement_routes, pass 22, final (the same)
+     - detailed placement
+     - +0.126 to +0.327
+     - 0.000
+     - +0.077 to +0.081
+     - 2,086 to 3,628 (20%), 379 to 983 (10%), 0 on every seed (0%); met5 0
+     - not run
+     - 543,918 to 548,691 (40.2 to 40.6%)
 
 The records are "Synthesis size and the choice of NSEG", "Placement at
 NSEG = 16", "Congestion fallback for the register tables", "Readback chain
