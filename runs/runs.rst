@@ -502,6 +502,24 @@ estimate.
      - 2,086 to 3,628 (20%), 379 to 983 (10%), 0 on every seed (0%); met5 0
      - not run
      - 543,918 to 548,691 (40.2 to 40.6%)
+   * - placement_routes, pass 22, base (binary segment selects of 4:1
+       multiplexer cells in the linearizers, x1 / x2 cells; seeds 1 to 8,
+       2 threads; not kept)
+     - detailed placement
+     - +0.283 to +0.504 / +0.232 to +0.423
+     - 0.000
+     - +0.076 to +0.081
+     - 393 to 1,853 / 179 to 1,351 (20%); met5 0
+     - not run
+     - 38.4 to 38.7% / 38.2 to 38.7%
+   * - placement_routes, pass 22, final (the same)
+     - detailed placement
+     - +0.147 to +0.379 / +0.219 to +0.397
+     - 0.000
+     - +0.076 to +0.081
+     - 223 to 774 / 263 to 1,736 (20%); met5 0
+     - not run
+     - 41.5 to 41.6% / 41.5 to 41.6%
 
 The records are "Synthesis size and the choice of NSEG", "Placement at
 NSEG = 16", "Congestion fallback for the register tables", "Readback chain
