@@ -520,6 +520,16 @@ estimate.
      - 223 to 774 / 263 to 1,736 (20%); met5 0
      - not run
      - 41.5 to 41.6% / 41.5 to 41.6%
+   * - placement_routes, pass 23, base and final (sign-off timing checks only,
+       on the routed layouts of pass 21)
+     - timing read; the 512 read capture registers untimed in shift mode at
+       every corner, timed in the functional mode
+     - sign-off +0.414 / +0.089
+     - not read
+     - sign-off +0.122 / +0.122
+     - not run
+     - not run
+     - not read
 
 The records are "Synthesis size and the choice of NSEG", "Placement at
 NSEG = 16", "Congestion fallback for the register tables", "Readback chain
