@@ -520,7 +520,7 @@ estimate.
      - 223 to 774 / 263 to 1,736 (20%); met5 0
      - not run
      - 41.5 to 41.6% / 41.5 to 41.6%
-   * - placement_routes, pass 23, base and final (sign-off timing checks only,
+   * - placement_routes, passes 23 and 24, base and final (sign-off timing checks only,
        on the routed layouts of pass 21)
      - timing read; the 512 read capture registers untimed in shift mode at
        every corner, timed in the functional mode
