@@ -520,6 +520,24 @@ estimate.
      - 223 to 774 / 263 to 1,736 (20%); met5 0
      - not run
      - 41.5 to 41.6% / 41.5 to 41.6%
+   * - placement_routes, pass 25, base (binary segment selects of x1 4:1
+       multiplexer cells and the read-back by column together; seeds 1 to 8,
+       2 threads; not kept)
+     - detailed placement
+     - +0.262 to +0.438
+     - 0.000
+     - +0.076 to +0.081
+     - 386 to 969 (20%); met5 0
+     - not run
+     - 38.2 to 38.6%
+   * - placement_routes, pass 25, final (the same)
+     - detailed placement
+     - +0.226 to +0.403
+     - 0.000
+     - +0.076 to +0.081
+     - 323 to 880 (20%); met5 0
+     - not run
+     - 41.4 to 41.7%
    * - placement_routes, passes 23 and 24, base and final (sign-off timing checks only,
        on the routed layouts of pass 21)
      - timing read; the 512 read capture registers untimed in shift mode at
