@@ -538,7 +538,7 @@ estimate.
      - 323 to 880 (20%); met5 0
      - not run
      - 41.4 to 41.7%
-   * - placement_routes, passes 23 and 24, base and final (sign-off timing checks only,
+   * - placement_routes, passes 23, 24 and 26, base and final (sign-off timing checks only,
        on the routed layouts of pass 21)
      - timing read; the 512 read capture registers untimed in shift mode at
        every corner, timed in the functional mode
