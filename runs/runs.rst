@@ -548,6 +548,16 @@ estimate.
      - not run
      - not run
      - not read
+   * - placement_routes, pass 27, base and final (the placed global route of
+       pass 22 again with 0.6, 0.45, 0.2 and 0.15 of met1 to met4 held back;
+       a measure only, the flow unchanged)
+     - detailed placement
+     - as in pass 22
+     - as in pass 22
+     - as in pass 22
+     - 13,820 to 23,400 (base), 25,457 to 32,401 (final); met5 0
+     - not run
+     - as in pass 22
 
 The records are "Synthesis size and the choice of NSEG", "Placement at
 NSEG = 16", "Congestion fallback for the register tables", "Readback chain
