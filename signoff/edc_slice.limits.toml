@@ -63,3 +63,9 @@ min = 100
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# outline fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 2950000
+max = 2953000
