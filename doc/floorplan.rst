@@ -518,6 +518,24 @@ for pin access, except on met5. A met5 track is 3.4 um, so a 6.9 um gcell has
 two, and any reserve rounds that down to one. That would halve met5, which
 carries every wire over the macros.
 
+The estimate is a working figure, not a target. Detailed routing on met1 to
+met5 closes with no violation on both revisions, and the placed global route
+still lacks 147 tracks (base) and 2,351 (final) on the flow's placement seed,
+all within the 20% held back. With nothing held back every placement seed
+from 1 to 8 of both revisions routes globally with no overflow. A late change
+should be watched at the places where the remainder lies:
+
+* the north band from the west edge of channel 3 into linearizer I's box
+  (x 1,400 to 1,700 um),
+* the middle band at the east edge of channel 2 (x 980 to 1,050 um),
+* the south band under linearizer Q and the Q tail half.
+
+All of the slice's east-west traffic into the linearizers and the DAC pins
+crosses these three bands, whose height is fixed with the outline.
+
+The run record "Placement for routes in the frozen core" holds the figures
+of every placement trial and seed.
+
 Scan chains
 -----------
 
