@@ -45,7 +45,7 @@ gating-share: $(CHECK_NETLIST)
 # Clock insertion delay and skew of both trees at every corner and mode, and
 # squelched idle against full-load standard-cell power with SRAM selection
 # while squelched, on the extracted parasitics.
-.PHONY: clock-check idle-power shift-capture
+.PHONY: clock-check idle-power shift-capture same-outline
 
 CLOCK_CHECK_DIR ?= $(BUILD)/clock-check
 IDLE_POWER_DIR ?= $(BUILD)/idle-power
@@ -61,6 +61,17 @@ idle-power: $(LAYOUT_DIR)/final.def $(SRAM_LIB_LAYOUT)
 	  --macro-liberty $(SRAM_LIB_LAYOUT) --models $(SRAM_MODEL) --kit $(KIT_VERILOG) \
 	  $(if $(filter final,$(VARIANT)),--define EDC_FINAL) --simulator $(GATE_SIM) --threads 4 \
 	  --limit $(IDLE_POWER_LIMIT) --out $(IDLE_POWER_DIR))
+
+# Both revisions against each other, whatever VARIANT says: die, core rows,
+# every pin and the bench latency of their sign-off reports. The inputs are not
+# prerequisites, so that a missing one fails the check and is never rebuilt.
+SAME_OUTLINE_DIR ?= build/same-outline
+
+same-outline:
+	$(call check_run,$(SAME_OUTLINE_DIR),python3 -B scripts/same_outline.py \
+	  --base-def build/base/layout/final.def --final-def build/final/layout/final.def \
+	  --base-report build/base/signoff/report.json --final-report build/final/signoff/report.json \
+	  --lef $(TECH_LEF) --out $(SAME_OUTLINE_DIR)/result.txt)
 
 # The read capture registers in shift mode, which the timer leaves unclocked
 # there (scripts/shift_capture.tcl says why), at the slow and fast corners.
