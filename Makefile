@@ -127,6 +127,9 @@ include scripts/checks.mk
 # CLOCK TREE, ROUTING AND VIEWS
 include flow/route.mk
 
+# HANDOFF
+include flow/handoff.mk
+
 # SIGN-OFF
 # Both revisions from their sources to GDS and views, the sign-off command in
 # full and the project's own checks on the final netlist (scripts/signoff.sh).

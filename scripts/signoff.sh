@@ -10,7 +10,7 @@ rm -f build/signoff-logs/*.results
 # revision at a time, since a whole run takes most of the machine's memory.
 # A placement that still overflows is routed all the same, so that every later
 # check sees the result; the overflow stands among the routing targets.
-layout_steps="signoff-sources layout gds views route-check"
+layout_steps="signoff-sources layout gds views route-check handoff"
 check_steps="final-floorplan final-scan-sim final-xcheck final-gating-share clock-check shift-capture idle-power routed-picture"
 
 step() {
@@ -25,6 +25,20 @@ step() {
     tail -n 20 "$log"
   fi
   echo "$result $variant $target $(( $(date +%s) - start ))s" | tee -a build/signoff-logs/$variant.results
+}
+
+# A step over both revisions, logged as both.
+step_both() {
+  target=$1
+  log=build/signoff-logs/both-$target.log
+  start=$(date +%s)
+  if make $target > "$log" 2>&1; then
+    result=pass
+  else
+    result=fail
+    tail -n 20 "$log"
+  fi
+  echo "$result both $target $(( $(date +%s) - start ))s" | tee -a build/signoff-logs/both.results
 }
 
 layout() {
@@ -43,6 +57,11 @@ for variant in base final; do
     step $variant $target
   done
 done
+
+# The revisions must keep one outline, pin placement and latency. This runs
+# even after failed steps, and fails on whatever input they left missing.
+step_both same-outline
+step_both pin-table-check
 
 # SUMMARY
 passed=$(cat build/signoff-logs/*.results | grep -c '^pass')
