@@ -1,18 +1,39 @@
 source [file join [file dirname [info script]] route_setup.tcl]
 
 # TREES
-# The clk tree reaches the leaf clock gates, the few ungated registers and the
-# SRAM clock pins. The clock-path slew limit sets the builder's aim at the
-# leaves and holds only in this session, since the constraints set none.
+# Clock gates are copied to their registers and the clk pin drives a trunk of
+# our own down to taps and leaves (clock_trunk.tcl). The builder builds the
+# axi_clk tree alone. The clock-path slew limit sets its aim and holds only in
+# this session, since the constraints set none.
+source [file join [file dirname [info script]] clock_gate_copies.tcl]
+source [file join [file dirname [info script]] clock_trunk.tcl]
+
+# The platform's layer values price clock wires below what the slow corner's
+# extraction reads on routed trees (met5 0.154 against 0.261 fF/um, met1 and
+# met2 0.893 against 1.66 ohm/um), so this stage takes the extracted ones.
+foreach {layer resistance capacitance} $clock_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
 estimate_parasitics -placement
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_max_transition -clock_path $tree_slew [all_clocks]
 
-set tree_options [list -root_buf $tree_root_buffer]
+set tree_options [list -root_buf $tree_root_buffer -clk_nets [[[$block findBTerm axi_clk] getNet] getName]]
 if {[info exists ::env(CTS_EXTRA_ARGS)]} {
   lappend tree_options {*}$::env(CTS_EXTRA_ARGS)
 }
 clock_tree_synthesis {*}$tree_options
+
+# The trunk takes spaced wires on met4 and met5, which alone cross the macros,
+# and wide ones on met4. A wider met5 wire only adds capacitance, since its
+# resistance is already far below the driver's. Taps reach their leaves on
+# met3 and met4, where a long net has a seventh of met1's resistance.
+create_ndr -name clock_trunk -width {met4 *2} -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_net_routing -layers met4-met5 [lmap net $trunk_nets {$net getName}]
+set_net_routing -layers met3-met4 [lmap net $tap_nets {$net getName}]
 
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -53,6 +74,56 @@ proc delay_until {reference sinks insert_options} {
     set gap $new_gap
   }
   return $count
+}
+
+# LEAF BALANCE
+# Leaves whose registers are reached early get delay cells at their input, as
+# many as their gap to the latest leaf's mean calls for, in two rounds against
+# that first mean. A round that chases a new latest mean never settles, since
+# every cell added loads its tap.
+proc tree_sinks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {__(clk)?(buf|inv)_|sdlclkp} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pins {*}[tree_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
+set leaf_sinks {}
+foreach leaf $leaf_cells {
+  dict set leaf_sinks $leaf [tree_sinks [[[$block findInst $leaf] findITerm X] getNet]]
+}
+set leaf_delay_cells 0
+set latest {}
+foreach round {1 2} {
+  set means {}
+  dict for {leaf pins} $leaf_sinks {
+    dict set means $leaf [sink_mean $pins]
+  }
+  if {$latest eq {}} {
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  dict for {leaf mean} $means {
+    set cells [expr {int(floor(($latest - $mean) / $leaf_delay_step + 0.5))}]
+    for {set index 0} {$index < $cells} {incr index} {
+      insert_buffer -buffer_cell $clock_delay_cell -load_pins [list $leaf/A] \
+        -buffer_name clock_delay -net_name clock_delay
+      incr leaf_delay_cells
+    }
+  }
+  estimate_parasitics -placement
 }
 
 # AXI CLOCK
@@ -139,7 +210,7 @@ foreach inst [$block getInsts] {
   }
 }
 set lines [clock_report $layout_dir/reports/clock_tree.rpt]
-lappend lines "clock_cells $clock_cells" "axi_clk_delay_cells $axi_delay_cells" "sram_delay_cells $sram_delay_cells"
+lappend lines "clock_cells $clock_cells" "gate_copies $gate_copies" "leaf_delay_cells $leaf_delay_cells" "axi_clk_delay_cells $axi_delay_cells" "sram_delay_cells $sram_delay_cells"
 lappend lines [format "sram_clock_offset_ns %.3f" $worst_offset]
 write_summary clock_tree [concat $lines [slack_lines] [area_lines]]
 

@@ -29,7 +29,7 @@ views: $(ROUTE_VIEWS)/edc_slice.lef $(ROUTE_VIEWS)/edc_slice_slow.lib $(ROUTE_VI
 # Both trees, axi_clk balanced to clk and the SRAM clock pins to their capture
 # registers.
 $(LAYOUT_DIR)/6_clock_tree.sha256: $(LAYOUT_DIR)/5_detail_place.odb FORCE
-	$(call layout_stamp,$(LAYOUT_DIR)/5_detail_place.sha256 $(ROUTE_COMMON) flow/clock_tree.tcl,$(PNR_RUN) $(CTS_EXTRA_ARGS))
+	$(call layout_stamp,$(LAYOUT_DIR)/5_detail_place.sha256 $(ROUTE_COMMON) flow/clock_tree.tcl flow/clock_gate_copies.tcl flow/clock_trunk.tcl,$(PNR_RUN) $(CTS_EXTRA_ARGS))
 
 $(LAYOUT_DIR)/6_clock_tree.odb: $(LAYOUT_DIR)/6_clock_tree.sha256
 	$(call layout_run,6_clock_tree,$(LAYOUT_DIR)/5_detail_place.odb,clock_tree)

@@ -30,6 +30,41 @@ set typical_clock_slew_limit 0.150
 set tree_slew 0.3
 set tree_root_buffer sky130_fd_sc_hd__clkbuf_16
 
+# CLOCK STRUCTURE
+# Gate copies drive their registers directly, so a group stays within what a
+# sdlclkp_4 drives at about 0.4 ns at the slow corner.
+set gate_group_span 100
+set gate_group_size 10
+set gate_strong_size 4
+set gate_cell sky130_fd_sc_hd__sdlclkp_2
+set gate_strong_cell sky130_fd_sc_hd__sdlclkp_4
+
+# Trunk of clkinv_16 over a 4 x 4 grid of taps; a branch of up to 700 um of
+# wide met4 or met5 takes about 0.2 ns a stage at the slow corner.
+set trunk_cell sky130_fd_sc_hd__clkinv_16
+set trunk_tap_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_columns 4
+set trunk_rows 4
+set trunk_spacing 700.0
+set trunk_halo 8.0
+
+# Leaf buffers below the taps, each for a group of gates and SRAM clock pins.
+set leaf_cell sky130_fd_sc_hd__clkbuf_16
+set leaf_span 200
+set leaf_size 12
+set leaf_delay_step 0.2
+
+# Per-layer resistance (kohm/um) and capacitance (pF/um) fitted to the routed
+# clock nets of the slow corner's extraction ("Clock insertion delay in the
+# frozen core", pass 28).
+set clock_layer_rc {
+  met1 1.66e-03 2.09e-04
+  met2 1.66e-03 1.72e-04
+  met3 2.31e-04 2.20e-04
+  met4 2.31e-04 1.72e-04
+  met5 2.5e-05 2.61e-04
+}
+
 # A leaf clock net whose registers see more than this slew at typical behind the
 # router is split by buffers. On the routed base of pass 6 a clkbuf_4 put in by
 # a split drove 0.073 pF at 0.349 ns of slew at the slow corner, was split again
