@@ -493,14 +493,55 @@ corner. Clock gates (``edc_clock_gate``, a ``sdlclkp`` cell with its test enable
 on ``scan_en``) sit at the leaves, one for each group of registers that share
 an enable: the data registers of each stage by the live flag of the slot
 entering it, the table registers by their write strobe, and the register file
-by its transaction state. A group whose registers are placed far apart gets
-one gate for each place, because the tree behind a gate that spans the die
-sets the insertion delay of the whole tree. Each adder tree has separate gates
-for its I fields (north band) and its Q fields (south band), and each unit's
-copy of the table-load index has its own gate beside that unit. At least 90% of
-the flip-flops sit behind a gate. The
-SRAM clock pins are ungated and balanced with the capture registers. The
-``axi_clk`` tree is balanced to the insertion delay of the ``clk`` tree.
+by its transaction state. Each adder tree has separate gates for its I fields
+(north band) and its Q fields (south band), and each unit's copy of the
+table-load index has its own gate beside that unit. At least 90% of the
+flip-flops sit behind a gate. The SRAM clock pins are ungated and balanced
+with the capture registers. The ``axi_clk`` tree is balanced to the insertion
+delay of the ``clk`` tree.
+
+The ``clk`` tree is built in four levels:
+
+* Trunk. An H-tree of ``clkinv_16`` from the pin at the middle of the north
+  edge to 16 taps, one at the centre of each cell of a 4 x 4 grid over the
+  core. The stem runs from the pin to the core centre, and each level halves
+  the cells along their longer side. Branches of one level have the same
+  length and the same cells, so every tap is reached through six inverters at
+  nearly the same time. The trunk is routed on met4 and met5 with doubled
+  spacing, and met4 at double width.
+* Leaves. Each tap drives a ``clkbuf_16`` for each group of at most 12 gates
+  and SRAM clock pins within 200 um, placed at its group. Registers without a
+  gate hang on leaves of their own.
+* Gates. A gate whose registers spread over more than 100 um, or that has
+  more than 10 of them, is copied once for each group, and each copy stands at
+  its group. A copy that drives more than four registers is a
+  ``sdlclkp_4``. Equivalence covers the copies.
+* Balance. Delay cells (``clkbuf_2``, about 0.2 ns) go in front of each leaf
+  whose registers are reached early, up to the latest leaf.
+
+The budget at the slow corner, from the cell and wire delays of the routed
+layouts in pass 28 of the record "Clock insertion delay in the frozen core":
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget (ns)
+   * - pin to tap output (six ``clkinv_16``)
+     - 2.10
+   * - tap output to gate input (leaf buffer and delay cells)
+     - 0.60
+   * - gate
+     - 0.45
+   * - gate to register
+     - 0.05
+   * - reserve for the repair on the routed wires
+     - 0.30
+   * - total
+     - 3.50
+
+The reserve covers a buffer that the repair on the routed wires puts behind a
+gate whose registers see too much slew (about 0.3 ns).
 
 Squelched idle standard-cell power, with the clock running, must stay within
 15% of the power at full load. The workload run of the testbench gives both
@@ -510,9 +551,10 @@ Test
 ----
 
 The block has full scan. Every flip-flop becomes a scan flip-flop after the
-floorplan, and eight chains of similar length are stitched by location after
-the first global placement. No chain mixes the two clock domains, and no chain
-ends on a synchronizer's first stage.
+floorplan, and eight chains are stitched by location after the first global
+placement. No chain mixes the two clock domains, so the ``axi_clk`` flops (101)
+form one short chain and the ``clk`` flops seven chains that differ by one flop
+at most. No chain ends on a synchronizer's first stage.
 
 In ``test_mode`` the SRAMs are deselected and the read capture registers hold
 their scanned value. The reset synchronizers are bypassed, so ``rst_n`` and
