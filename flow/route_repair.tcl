@@ -199,8 +199,8 @@ proc grow_leaf_driver {net_name} {
   return 1
 }
 
-# A copy of a buffer or inverter that drives a slow leaf, on the driver's own
-# input net and beside it, takes over the farther half of its sinks, so that the
+# A copy of a buffer, inverter or clock gate that drives a slow leaf, on the
+# driver's own inputs and beside it, takes over the farther half of its sinks, so that the
 # sinks keep the number of cells on their clock path. A copy at the middle of
 # the farther half lengthened the net in front of it, and on the base of pass 16
 # the sinks behind that net came up to 0.45 ns later. The copy's net is named
@@ -217,9 +217,12 @@ proc copy_leaf_driver {net_name} {
     return 0
   }
   set inst [$driver getInst]
-  set input [$inst findITerm A]
-  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-    return 0
+  set inputs [expr {[regexp {__sdlclkp_} [[$inst getMaster] getName]] ? {CLK GATE SCE} : {A}}]
+  foreach pin $inputs {
+    set input [$inst findITerm $pin]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
   }
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -255,7 +258,9 @@ proc copy_leaf_driver {net_name} {
   set copy [odb::dbInst_create $::block [$inst getMaster] clock_copy_$::leaf_copies]
   set copy_net [odb::dbNet_create $::block clock_copy_net_$::leaf_copies]
   $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [$input getNet]
+  foreach pin $inputs {
+    [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
   [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
   foreach sink $far {
     set iterm [lindex $sink 0]
