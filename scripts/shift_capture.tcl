@@ -35,16 +35,21 @@ set_propagated_clock [all_clocks]
 # output for constant from the enable alone, so these registers go untimed.
 # In this session only, each enable pin is moved to the net of the gate's test
 # pin, so the timer sees the gate open, as the test pin holds it in shift.
+# The clock stage copies a gate for each group of its registers, so each of
+# the 16 gates may stand as several cells.
 set gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
 set capture_gates {}
+set originals {}
 foreach gate $gates {
-  if {[regexp {u_bank_[ab][0-3]\.u_gate_cap[01]} [get_full_name $gate]]} {
+  if {[regexp {^(u_bank_[ab][0-3]\.u_gate_cap[01]\.u_cell)(_copy[0-9]+)?$} [get_full_name $gate] -> original]} {
     lappend capture_gates $gate
+    dict set originals $original 1
   }
 }
-if {[llength $capture_gates] != 16} {
-  error "found [llength $capture_gates] read capture gates, expected 16"
+if {[dict size $originals] != 16} {
+  error "found [dict size $originals] read capture gates, expected 16"
 }
+puts "read capture gates: 16, as [llength $capture_gates] cells"
 set block [ord::get_db_block]
 foreach gate $capture_gates {
   set inst [$block findInst [get_full_name $gate]]
