@@ -59,7 +59,8 @@
       "+test=reset_axi",
       "+test=reset_both",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=copies,isolation,commit_sweep"
     ]
   },
   "spec": "doc/specification.rst",

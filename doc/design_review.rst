@@ -200,12 +200,78 @@ coverage was at stake.
      - Every SRAM input gets 0.5 ns of extra hold margin. The full-cycle
        setup budget of these paths absorbs the added delay.
      - SDC: SRAM input hold margin. Sign-off timing run at the fast corner.
+   * - AR-1
+     - Linearizer copy 1 has no read path. A write that misses copy 1 of
+       one segment (a wrong strobe, or a late enable at that copy's own
+       gate) leaves lanes 8 to 15 of the rail on another code than lanes 0
+       to 7 for the same window, while every read-back matches. A load that
+       writes only the segments in use leaves copy 1's power-up values in
+       the rest.
+     - high
+     - None in the RTL. Each segment has one strobe, which both copies'
+       gates take at the same edge, and copy 1 is verified through the
+       lanes it serves.
+     - Bench run ``test=copies``: lanes *n* and *n* + 8 compared under all
+       16 period-4 spans until every segment of both rails is read by both
+       lane groups. It and ``test=extremes`` failed with copy 1 of any one
+       segment left unwritten, and read-back did not.
+   * - AR-2
+     - A load-port write enable, strobe or index copy that powers up set, or
+       that scan leaves set, and is only held by the reset stop, rewrites one
+       table entry at every later access until its unit is next accessed.
+       In four-state simulation the table gate enables then stay unknown.
+     - high
+     - The write enables and strobes are decoded from the commit register,
+       which the reset stop clears, and every access loads all four index
+       copies. The port 0 select and write-enable registers of each central
+       table copy cleared only through their own gate, whose enable they
+       held unknown, so they stayed unknown in four-state simulation until
+       the first live slot or central-table access. The reset stop now also
+       opens that gate, so a core reset leaves both ports deselected and
+       port 0 reading.
+     - Bench run ``test=isolation``: the tables compared with the model
+       after each access, a rejected write, and each reset alone between
+       accesses. The four-state reset check of the placed netlist now also
+       requires the table write controls to be known and idle. It failed on
+       the 16 port 0 registers before the change and passes behind it.
+   * - AR-3
+     - The commit decision takes ``squelch`` at the decision edge. A load
+       port that took it at a register of its own, far from the west pins,
+       could miss the path while the others met it, so that near the edge
+       one tail half or copy 1 disagrees with BRESP.
+     - medium
+     - None in the RTL. Only the commit register takes the decision, and
+       the load ports decode their write enables and strobes from it.
+     - Bench run ``test=commit_sweep``: the first unsquelched slot at each
+       edge from 13 before to 13 after the handshake of a write to a left
+       tail entry, a linearizer I segment and a central A entry, checked in
+       every copy and in lanes of both groups and rails.
+   * - AR-4
+     - Synthesis or the clock tree builder can merge registers and gates
+       with equal inputs (the linearizer copies, the tail halves' span
+       copies, an adder tree's I and Q gates), which would undo the
+       congestion fallback without any check failing.
+     - medium
+     - None in the RTL. Synthesis merges no register and keeps every clock
+       gate that the RTL instantiates.
+     - A count of the synthesized and routed netlists of both revisions
+       against the elaborated RTL found every copy and gate (1,664
+       linearizer table flip-flops), and copy 1 and each tail half reaching
+       only their own lanes and sums. No repeated check holds it.
 
 Changes after the review
 ------------------------
 
-The congestion fallback changed the architecture after the review: each
+The congestion fallback changed the architecture after the review. Each
 linearizer now holds two copies of its segment table, each serving eight
 lanes, and the tail tables are split into an I half and a Q half that read
-into S4. The run record "Congestion fallback for the register tables" gives
-the reasons. This change has not yet had its own review.
+into S4. Each tail half and each linearizer has a load port of its own, which
+decodes its strobes next to its tables, and each adder tree and each index
+copy has clock gates of its own. The run records "Congestion fallback for the
+register tables", "Load ports at the register tables" and "Clock insertion
+delay in the frozen core" give the reasons.
+
+The changed architecture was then reviewed by a reviewer given only the
+requirements and the specification, who reported four failing cases, AR-1 to
+AR-4 above, and listed points that the specification leaves open. AR-2 led
+to the one RTL change since the freeze, in the central table banks.

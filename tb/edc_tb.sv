@@ -1089,6 +1089,7 @@ module edc_tb;
   localparam int STYLE_SMALL = 1;
   localparam int STYLE_MAX = 2;
   localparam int STYLE_MIN = 3;
+  localparam int STYLE_SPREAD = 4;
 
   // A segment word on a rising curve over the DAC range. The jitter spans
   // the low bits of base and slope, so that every table bit is exercised,
@@ -1105,6 +1106,19 @@ module edc_tb;
     return {4'($urandom), 12'(slope), 2'($urandom), 14'(base)};
   endfunction
 
+  // A segment word whose codes stay inside the DAC range across the segment
+  // and differ at every offset from those of the word it replaces, so that a
+  // copy that missed the write shows in any lane that reads the segment.
+  function automatic logic [31:0] inner_segment(logic [31:0] previous);
+    int base;
+    int old_base;
+    old_base = int'($signed(previous[13:0]));
+    do
+      base = int'($urandom_range(3456, 576));
+    while (base > old_base - 192 && base < old_base + 192);
+    return {4'($urandom), 12'(int'($urandom_range(127)) - 64), 2'($urandom), 14'(base)};
+  endfunction
+
   function automatic logic [31:0] small_partials();
     logic [31:0] word;
     for (int field = 0; field < 4; field++)
@@ -1112,13 +1126,29 @@ module edc_tb;
     return word;
   endfunction
 
+  // Each field near -128, near +127 or anywhere, a third of the time each, so
+  // that random spans reach the end segments too.
+  function automatic logic [31:0] spread_partials();
+    logic [31:0] word;
+    for (int field = 0; field < 4; field++)
+      case ($urandom_range(2))
+        0: word[8 * field +: 8] = 8'($urandom_range(24) - 128);
+        1: word[8 * field +: 8] = 8'($urandom_range(127, 104));
+        default: word[8 * field +: 8] = 8'($urandom);
+      endcase
+    return word;
+  endfunction
+
   function automatic logic [31:0] table_value(reg_kind_t kind, int index, int style);
+    if ((kind == REG_LIN_I || kind == REG_LIN_Q) && style == STYLE_SPREAD)
+      return inner_segment('0);
     if (kind == REG_LIN_I || kind == REG_LIN_Q)
       return curve_segment(index);
     case (style)
       STYLE_SMALL: return small_partials();
       STYLE_MAX: return 32'h7F7F_7F7F;
       STYLE_MIN: return 32'h8080_8080;
+      STYLE_SPREAD: return spread_partials();
       default: return $urandom;
     endcase
   endfunction
@@ -2311,18 +2341,548 @@ module edc_tb;
     expect_at_least(live_delivered, 1000, "live slots checked");
   endtask
 
+  // LANE PAIRS
+  // With a period-4 span (span_data[i] = p[i mod 4]) output bits k and k + 4
+  // read the same window, so lanes n and n + 8 of a rail carry the same code.
+  // Lane n is served by linearizer copy 0 and lane n + 8 by copy 1. The pairs
+  // are checked for every live period-4 slot whose entries are all written.
+  bit segment_hit[2][NSEG][2];             // rail, segment, lane group
+  longint pairs_checked = 0;
+
+  function automatic logic [39:0] period4_span(logic [3:0] pattern);
+    logic [39:0] span;
+    for (int i = 0; i < 40; i++)
+      span[i] = pattern[i % 4];
+    return span;
+  endfunction
+
+  function automatic int lane_segment(edc_tables tables, logic [39:0] span, int rail, int lane);
+    return segment_of(tables.lane_sum(span, lane / 2, lane % 2, rail));
+  endfunction
+
+  function automatic void check_lane_pairs(longint e);
+    longint t;
+    logic [39:0] span;
+    logic [191:0] seen;
+    int low;
+    int high;
+    t = e - 8;
+    if (!judging || rst_n !== 1'b1 || t < 1)
+      return;
+    if (!slot_valid[ring(t)] || slot_squelch[ring(t)] || slot_state[ring(t)] != SLOT_RUN || core_assert_cycle >= t - 1)
+      return;
+    span = slot_span[ring(t)];
+    if (span != period4_span(span[3:0]) || !axi_tables.span_known(span))
+      return;
+    seen = dac_code;
+    pairs_checked++;
+    for (int rail = 0; rail < 2; rail++)
+      for (int n = 0; n < NLANE / 2; n++) begin
+        low = 96 * rail + 6 * n;
+        high = low + 6 * NLANE / 2;
+        if (seen[low +: 6] !== seen[high +: 6])
+          fail($sformatf("%s rail, slot taken at edge %0d (period-4 span %h): lane %0d shows %h, lane %0d shows %h",
+                         rail ? "Q" : "I", t, span, n, seen[low +: 6], n + NLANE / 2, seen[high +: 6]));
+      end
+    for (int rail = 0; rail < 2; rail++)
+      for (int n = 0; n < NLANE; n++)
+        if (!(axi_tables.lane_code(span, n / 2, n % 2, rail) inside {6'd0, 6'd63}))
+          segment_hit[rail][lane_segment(axi_tables, span, rail, n)][n / (NLANE / 2)] = 1'b1;
+  endfunction
+
+  always @(sample_point)
+    check_lane_pairs(cycle);
+
+  function automatic int segments_missing();
+    int missing;
+    missing = 0;
+    foreach (segment_hit[rail, segment, group])
+      if (!segment_hit[rail][segment][group])
+        missing++;
+    return missing;
+  endfunction
+
+  // TABLE COPIES
+  // Loads aimed at the segments not yet hit, each followed by every period-4
+  // span, until every segment of both rails has been read in both lane groups.
+  // Each load writes every segment again with a value it did not hold.
+  function automatic logic [31:0] aimed_word(int sums[4]);
+    logic [31:0] word;
+    int part;
+    for (int field = 0; field < 4; field++) begin
+      part = sums[field] / NPART + int'($urandom_range(12)) - 6;
+      if (part > 127)
+        part = 127;
+      if (part < -128)
+        part = -128;
+      word[8 * field +: 8] = 8'(part);
+    end
+    return word;
+  endfunction
+
+  task automatic load_aimed(int sums[4]);
+    logic [39:0] span;
+    logic [11:0] addr;
+    logic [11:0] entries[$];
+    bit listed[logic [11:0]];
+    for (int pattern = 0; pattern < 16; pattern++) begin
+      span = period4_span(4'(pattern));
+      for (int k = 0; k < NBIT; k++) begin
+        entries = '{address_of(REG_TABLE_A, axi_tables.address_a(span, k)),
+                    address_of(REG_TABLE_B, axi_tables.address_b(span, k)),
+                    address_of(REG_TAIL_L, axi_tables.address_tail_l(span, k)),
+                    address_of(REG_TAIL_R, axi_tables.address_tail_r(span, k))};
+        if (FINAL)
+          entries = {entries, address_of(REG_OUTER_L, axi_tables.address_outer_l(span, k)),
+                     address_of(REG_OUTER_R, axi_tables.address_outer_r(span, k))};
+        foreach (entries[i])
+          if (!listed.exists(entries[i])) begin
+            listed[entries[i]] = 1'b1;
+            expect_write(entries[i], aimed_word(sums), 4'hF, RESP_OKAY, "aimed entry");
+          end
+      end
+    end
+    for (int segment = 0; segment < NSEG; segment++)
+      for (int rail = 0; rail < 2; rail++) begin
+        addr = address_of(rail ? REG_LIN_Q : REG_LIN_I, segment);
+        expect_write(addr, inner_segment(axi_tables.read(addr)), 4'hF, RESP_OKAY, "segment");
+      end
+  endtask
+
+  task automatic run_patterns(int slots);
+    for (int pattern = 0; pattern < 16; pattern++)
+      repeat (slots)
+        script.push_back('{span: period4_span(4'(pattern)), valid: 1'b1, squelch: 1'b0});
+    cycles(script.size() + 1);
+    quiet(12);
+  endtask
+
+  // Target sum of a field: the middle of a segment that a rail still misses.
+  function automatic int aimed_sum(int rail, int choice);
+    int missing[$];
+    int segment;
+    for (int s = 0; s < NSEG; s++)
+      if (!segment_hit[rail][s][0] || !segment_hit[rail][s][1])
+        missing.push_back(s);
+    segment = missing.size() > 0 ? missing[choice % missing.size()] : $urandom_range(NSEG - 1);
+    return segment * (1 << OFFW) - 512 + (1 << OFFW) / 2;
+  endfunction
+
+  task automatic test_copies();
+    int sums[4];
+    int rounds;
+    string left;
+    longint pairs_before;
+    longint delivered_before;
+    start_up();
+    pairs_before = pairs_checked;
+    delivered_before = live_delivered;
+    foreach (segment_hit[rail, segment, group])
+      segment_hit[rail][segment][group] = 1'b0;
+    load_tables(STYLE_RANDOM);
+    run_patterns(20);
+    rounds = 1;
+    while (segments_missing() > 0 && rounds < 3 * NSEG / 2) begin
+      for (int field = 0; field < 4; field++)
+        sums[field] = aimed_sum(field / 2, field % 2);
+      load_aimed(sums);
+      run_patterns(20);
+      rounds++;
+    end
+
+    if (segments_missing() > 0) begin
+      left = "";
+      foreach (segment_hit[rail, segment, group])
+        if (!segment_hit[rail][segment][group])
+          left = {left, $sformatf(" %s%0d/%0d", rail ? "Q" : "I", segment, group)};
+      fail($sformatf("after %0d loads, segments not read (rail, segment, lane group):%s", rounds, left));
+    end
+    $display("copies: %0d loads, %0d period-4 slots checked in pairs, every segment of both rails read by both lane groups",
+             rounds, pairs_checked - pairs_before);
+    expect_at_least(pairs_checked - pairs_before, 16 * 20 * rounds, "period-4 slots checked in pairs");
+    expect_at_least(live_delivered - delivered_before, 16 * 20 * rounds, "live slots checked");
+  endtask
+
+  // WRITE ISOLATION
+  // After every access each table is compared with the model. The register
+  // tables are read back in full (a tail word holds both halves), linearizer
+  // copy 1 is judged by traffic that reaches every segment of both rails in
+  // both lane groups, and the central tables are read back in all four copies
+  // at the entries that the run writes and at a block of entries that moves
+  // on at every comparison. Every central entry of every copy is read back
+  // at the end.
+  logic [39:0] segment_spans[$];
+  logic [11:0] watched[$];                 // central entries that the run writes
+  int block_next = 0;
+  localparam int BLOCK = 2;                // central indices per comparison, both tables
+
+  // Segment and lane-group pairs of both rails that no span of the set reads.
+  function automatic int spans_missing();
+    bit hit[2][NSEG][2];
+    int missing;
+    foreach (hit[rail, segment, group])
+      hit[rail][segment][group] = 1'b0;
+    foreach (segment_spans[i])
+      for (int rail = 0; rail < 2; rail++)
+        for (int n = 0; n < NLANE; n++)
+          if (!(axi_tables.lane_code(segment_spans[i], n / 2, n % 2, rail) inside {6'd0, 6'd63}))
+            hit[rail][lane_segment(axi_tables, segment_spans[i], rail, n)][n / (NLANE / 2)] = 1'b1;
+    missing = 0;
+    foreach (hit[rail, segment, group])
+      if (!hit[rail][segment][group])
+        missing++;
+    return missing;
+  endfunction
+
+  // Random spans, each kept where it reads a segment that the set does not
+  // yet read in that lane group.
+  task automatic pick_segment_spans();
+    logic [39:0] span;
+    int missing;
+    segment_spans.delete();
+    missing = spans_missing();
+    for (int attempt = 0; attempt < 8000 && missing > 0; attempt++) begin
+      span = random_span();
+      segment_spans.push_back(span);
+      if (spans_missing() < missing)
+        missing = spans_missing();
+      else
+        void'(segment_spans.pop_back());
+    end
+    if (missing > 0)
+      fail($sformatf("test set-up: %0d segment and lane-group pairs are read by no span", missing));
+  endtask
+
+  task automatic compare_entry(logic [11:0] addr, string after, string copy_name);
+    axi_result_t result;
+    logic [31:0] expected;
+    logic [31:0] known;
+    reg_kind_t kind;
+    kind = kind_of(addr);
+    read_reg(addr, START_RANDOM, result, 1'b0);
+    if (!result.answered || result.resp !== RESP_OKAY) begin
+      fail($sformatf("after %s: read of %h answered %b", after, addr, result.resp));
+      return;
+    end
+    expected = axi_tables.read(addr) & stored_bits(kind);
+    known = axi_tables.known_bits(addr) & stored_bits(kind);
+    if (((result.data ^ expected) & known) !== '0)
+      fail($sformatf("after %s: %s[%0d]%s holds %h, expected %h", after, kind.name(), index_of(addr), copy_name,
+                     result.data & stored_bits(kind), expected));
+  endtask
+
+  task automatic compare_central(logic [11:0] entries[$], string after);
+    for (int copy = 0; copy < 4; copy++) begin
+      select_copy(copy);
+      foreach (entries[i])
+        compare_entry(entries[i], after, $sformatf(" copy %0d", copy));
+    end
+  endtask
+
+  task automatic compare_tables(string after);
+    logic [11:0] entries[$];
+    if (verbose)
+      $display("%.3f ns: tables compared after %s", $realtime, after);
+
+    // register tables
+    foreach (table_kinds[k])
+      if (!is_central(table_kinds[k]))
+        for (int index = 0; index < entries_of(table_kinds[k]); index++)
+          compare_entry(address_of(table_kinds[k], index), after, "");
+
+    // central tables
+    entries = watched;
+    for (int i = 0; i < BLOCK; i++) begin
+      entries.push_back(address_of(REG_TABLE_A, block_next));
+      entries.push_back(address_of(REG_TABLE_B, block_next));
+      block_next = (block_next + 1) % 256;
+    end
+    compare_central(entries, after);
+
+    // linearizer copy 1
+    if (spans_missing() > 0)
+      pick_segment_spans();
+    foreach (segment_spans[i])
+      script.push_back('{span: segment_spans[i], valid: 1'b1, squelch: 1'b0});
+    cycles(segment_spans.size() + 1);
+    quiet(12);
+  endtask
+
+  task automatic isolated_write(logic [11:0] addr, logic [31:0] data, string what);
+    axi_result_t result;
+    if (is_central(kind_of(addr)) && !(addr inside {watched}))
+      watched.push_back(addr);
+    write_reg(addr, data, 4'hF, START_RANDOM, result);
+    if (!result.answered || result.resp !== RESP_OKAY)
+      fail($sformatf("%s answered %b, expected OKAY", what, result.resp));
+    compare_tables(what);
+  endtask
+
+  task automatic isolated_read(logic [11:0] addr, string what);
+    axi_result_t result;
+    read_reg(addr, START_RANDOM, result);
+    if (!result.answered || result.resp !== RESP_OKAY)
+      fail($sformatf("%s answered %b, expected OKAY", what, result.resp));
+    compare_tables(what);
+  endtask
+
+  // A write while live slots run: SLVERR, and nothing changes.
+  task automatic rejected_write(logic [11:0] addr, string what);
+    axi_result_t result;
+    squelch_level = 1'b0;
+    valid_percent = 100;
+    cycles(4);
+    write_reg(addr, ~axi_tables.read(addr), 4'hF, START_RANDOM, result);
+    if (!result.answered || result.resp !== RESP_SLVERR)
+      fail($sformatf("%s answered %b, expected SLVERR", what, result.resp));
+    quiet(12);
+    compare_tables(what);
+  endtask
+
+  task automatic isolated_reset(int which, string what);
+    pulse_reset(which, RESET_CYCLES);
+    cycles(24);
+    compare_tables(what);
+  endtask
+
+  function automatic logic [31:0] new_value(logic [11:0] addr);
+    logic [31:0] value;
+    if (kind_of(addr) inside {REG_LIN_I, REG_LIN_Q})
+      return inner_segment(axi_tables.read(addr));
+    do
+      value = table_value(kind_of(addr), index_of(addr), STYLE_SPREAD);
+    while (((value ^ axi_tables.read(addr)) & stored_bits(kind_of(addr))) == '0);
+    return value;
+  endfunction
+
+  task automatic test_isolation();
+    reg_kind_t kinds[$];
+    logic [11:0] lin;
+    logic [11:0] tail;
+    logic [11:0] central;
+    logic [11:0] first;
+    logic [11:0] every[$];
+    string names[3];
+    longint delivered_before;
+    names = '{"a core reset alone", "an AXI reset alone", "both resets"};
+    start_up();
+    delivered_before = live_delivered;
+    watched.delete();
+    load_tables(STYLE_SPREAD);
+    pick_segment_spans();
+    compare_tables("the table load");
+
+    // one access of each kind, with a reset of each domain between two
+    lin = address_of(REG_LIN_I, 3);
+    tail = address_of(REG_TAIL_L, 5);
+    central = address_of(REG_TABLE_A, 16);
+    isolated_write(lin, new_value(lin), "the write of LIN_I[3]");
+    isolated_write(tail, new_value(tail), "the write of TAIL_L[5]");
+    isolated_reset(RESET_CORE, "a core reset alone");
+    isolated_write(central, new_value(central), "the write of TABLE_A[16]");
+    isolated_write(ADDR_IDLE, $urandom, "the write of IDLE");
+    isolated_reset(RESET_AXI, "an AXI reset alone");
+    isolated_write(ADDR_CONTROL, $urandom, "the write of CONTROL");
+    isolated_read(lin, "the read of LIN_I[3]");
+    isolated_read(tail, "the read of TAIL_L[5]");
+    isolated_read(central, "the read of TABLE_A[16]");
+    isolated_read(ADDR_IDLE, "the read of IDLE");
+    isolated_read(ADDR_CONTROL, "the read of CONTROL");
+    rejected_write(lin, "a write of LIN_I[3] in traffic");
+    rejected_write(tail, "a write of TAIL_L[5] in traffic");
+    rejected_write(central, "a write of TABLE_A[16] in traffic");
+
+    // each table kind as the first write after a reset
+    foreach (table_kinds[k])
+      if (entries_of(table_kinds[k]) > 0)
+        kinds.push_back(table_kinds[k]);
+    foreach (kinds[i]) begin
+      first = address_of(kinds[i], $urandom_range(entries_of(kinds[i]) - 1));
+      pulse_reset(i % 3, RESET_CYCLES);
+      cycles(24);
+      isolated_write(first, new_value(first), $sformatf("%s and the write of %s[%0d]", names[i % 3], kinds[i].name(),
+                                                        index_of(first)));
+    end
+
+    // every central entry of every copy
+    for (int index = 0; index < 256; index++) begin
+      every.push_back(address_of(REG_TABLE_A, index));
+      every.push_back(address_of(REG_TABLE_B, index));
+    end
+    compare_central(every, "the last access");
+    expect_at_least(live_delivered - delivered_before, 20 * segment_spans.size(), "live slots checked");
+  endtask
+
+  // COMMIT BOUNDARY
+  // The first unsquelched slot enters S0 from 13 edges before to 13 edges
+  // after the handshake of a table write, one trial per edge, from both clk
+  // phases of axi_clk. The span has period 4 (pattern 0101), so output bits
+  // 0, 2, 4 and 6 read the same entries: left tail entry 5 in both halves,
+  // central A entry 0x55 through copies 0, 1 and 3, and on lanes 0, 4, 8 and
+  // 12 of each rail the same segment through both linearizer copies. Each
+  // write must answer OKAY with the new value in every copy and every lane
+  // that reads it, or SLVERR with the old value everywhere, and the answers
+  // must turn from SLVERR to OKAY once.
+  localparam logic [3:0] SWEEP_PATTERN = 4'b0101;
+  localparam int SWEEP_REACH = 13;
+
+  // A new word that changes lane 0 of the I rail and, for a table of
+  // partials, of the Q rail as well.
+  function automatic logic [31:0] sweep_value(logic [11:0] addr, logic [39:0] span);
+    edc_tables trial;
+    logic [191:0] old_codes;
+    logic [191:0] new_codes;
+    logic [31:0] value;
+    reg_kind_t kind;
+    kind = kind_of(addr);
+    trial = new();
+    old_codes = axi_tables.code_word(span);
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      value = kind == REG_LIN_I ? curve_segment(index_of(addr)) : $urandom;
+      trial.copy_from(axi_tables);
+      trial.write(addr, value, 4'hF);
+      new_codes = trial.code_word(span);
+      if (new_codes[5:0] != old_codes[5:0] && (kind == REG_LIN_I || new_codes[101:96] != old_codes[101:96]))
+        return value & stored_bits(kind);
+    end
+    fail($sformatf("test set-up: no value of %h changes lane 0 of span %h", addr, span));
+    return value & stored_bits(kind);
+  endfunction
+
+  task automatic commit_trial(logic [11:0] addr, int offset, int phase, bit valid_first, output longint key,
+                              output bit okay);
+    axi_result_t result;
+    axi_result_t readback;
+    logic [39:0] span;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] seen;
+    longint start;
+    longint fall;
+    int lead;
+    int copies;
+    string where;
+    span = period4_span(SWEEP_PATTERN);
+    old_word = axi_tables.read(addr) & stored_bits(kind_of(addr));
+    new_word = sweep_value(addr, span);
+    span_fixed = span;
+    span_fixed_on = 1'b1;
+    valid_percent = 100;
+    quiet(12);
+
+    // squelched slots up to the fall, and the write from a drive point of
+    // the given phase, lead cycles after the first of them
+    lead = 1 - write_accept_edges - offset;
+    if (lead < 0)
+      lead = 0;
+    do
+      @(control_point);
+    while (cycle[0] != 1'((phase + lead) % 2));
+    start = cycle;
+    fall = start + lead + write_accept_edges + offset;
+    for (longint x = start; x < fall - 1; x++)
+      script.push_back('{span: span, valid: 1'($urandom), squelch: 1'b1});
+    repeat (3)
+      script.push_back('{span: span, valid: valid_first, squelch: 1'b0});
+    squelch_level = 1'b0;
+    repeat (lead)
+      @(control_point);
+    @(drive_point);
+    write_reg(addr, new_word, 4'hF, START_HERE, result);
+    cycles(12);
+    quiet(12);
+
+    key = fall - result.accept;
+    okay = result.resp === RESP_OKAY;
+    where = $sformatf("write of %h to %s[%0d] from phase %0d, handshake at edge %0d, first unsquelched slot (%s) at edge %0d (%0d)",
+                      new_word, kind_of(addr).name(), index_of(addr), phase, result.accept, valid_first ? "valid" : "invalid",
+                      fall, key);
+    if (verbose)
+      $display("%s: %s", where, okay ? "OKAY" : "SLVERR");
+    if (!result.answered) begin
+      fail($sformatf("%s: no response", where));
+      return;
+    end
+
+    // every copy holds the word that the answer calls for
+    copies = is_central(kind_of(addr)) ? 4 : 1;
+    for (int copy = 0; copy < copies; copy++) begin
+      if (copies > 1)
+        select_copy(copy);
+      read_reg(addr, START_RANDOM, readback, 1'b0);
+      seen = readback.data & stored_bits(kind_of(addr));
+      if (readback.resp !== RESP_OKAY)
+        fail($sformatf("%s: read-back answered %b", where, readback.resp));
+      else if (seen !== (okay ? new_word : old_word))
+        fail($sformatf("%s answered %s, but copy %0d holds %h (old %h, new %h)", where, okay ? "OKAY" : "SLVERR",
+                       copy, seen, old_word, new_word));
+    end
+  endtask
+
+  task automatic commit_sweep(reg_kind_t kind, int phase);
+    logic [39:0] span;
+    logic [11:0] addr;
+    longint keys[$];
+    bit okay[$];
+    longint key;
+    bit answer;
+    span = period4_span(SWEEP_PATTERN);
+    for (int offset = -SWEEP_REACH; offset <= SWEEP_REACH; offset++) begin
+      case (kind)
+        REG_TAIL_L: addr = address_of(REG_TAIL_L, axi_tables.address_tail_l(span, 0));
+        REG_TABLE_A: addr = address_of(REG_TABLE_A, axi_tables.address_a(span, 0));
+        default: addr = address_of(REG_LIN_I, lane_segment(axi_tables, span, 0, 0));
+      endcase
+      commit_trial(addr, offset, phase, 1'((offset + SWEEP_REACH + phase) % 2), key, answer);
+      keys.push_back(key);
+      okay.push_back(answer);
+    end
+    for (int edge_offset = 1 - SWEEP_REACH; edge_offset < SWEEP_REACH; edge_offset++)
+      if (!(edge_offset inside {keys}))
+        fail($sformatf("test set-up: no %s trial from phase %0d had its first unsquelched slot %0d edges after the handshake",
+                       kind.name(), phase, edge_offset));
+    check_order(keys, okay, 1'b1, $sformatf("commit boundary, %s, phase %0d", kind.name(), phase));
+  endtask
+
+  task automatic test_commit_sweep();
+    logic [39:0] span;
+    logic [11:0] entries[$];
+    longint pairs_before;
+    longint delivered_before;
+    start_up();
+    pairs_before = pairs_checked;
+    delivered_before = live_delivered;
+
+    // the entries that the span reads, and every segment
+    span = period4_span(SWEEP_PATTERN);
+    for (int k = 0; k < 2; k++) begin
+      entries = {entries, address_of(REG_TABLE_A, axi_tables.address_a(span, k)),
+                 address_of(REG_TABLE_B, axi_tables.address_b(span, k)),
+                 address_of(REG_TAIL_L, axi_tables.address_tail_l(span, k)),
+                 address_of(REG_TAIL_R, axi_tables.address_tail_r(span, k))};
+      if (FINAL)
+        entries = {entries, address_of(REG_OUTER_L, axi_tables.address_outer_l(span, k)),
+                   address_of(REG_OUTER_R, axi_tables.address_outer_r(span, k))};
+    end
+    for (int segment = 0; segment < NSEG; segment++)
+      entries = {entries, address_of(REG_LIN_I, segment), address_of(REG_LIN_Q, segment)};
+    foreach (entries[i])
+      expect_write(entries[i], table_value(kind_of(entries[i]), index_of(entries[i]), STYLE_RANDOM), 4'hF, RESP_OKAY,
+                   "table load");
+
+    for (int phase = 0; phase < 2; phase++) begin
+      commit_sweep(REG_TAIL_L, phase);
+      commit_sweep(REG_LIN_I, phase);
+      commit_sweep(REG_TABLE_A, phase);
+    end
+    span_fixed_on = 1'b0;
+    expect_at_least(live_delivered - delivered_before, 6 * (2 * SWEEP_REACH + 1) * 8, "live slots checked");
+    expect_at_least(pairs_checked - pairs_before, 6 * (2 * SWEEP_REACH + 1) * 8, "period-4 slots checked in pairs");
+  endtask
+
   // MAIN
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("test=%s", test_name));
-    verbose = $test$plusargs("verbose");
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
-    $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
-    fork
-      run_clocks();
-    join_none
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "tables": test_tables();
       "squelch": test_squelch();
@@ -2333,8 +2893,45 @@ module edc_tb;
       "reset_axi": test_reset(RESET_AXI);
       "reset_both": test_reset(RESET_BOTH);
       "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
+      "copies": test_copies();
+      "isolation": test_isolation();
+      "commit_sweep": test_commit_sweep();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // A run may name several tests with commas between them, which then follow
+  // each other after a reset of both domains. The table models carry over,
+  // since table storage has no reset. Only the copies, isolation and
+  // commit_sweep tests count their checks from their own start, so only they
+  // are run in this way.
+  initial begin
+    string tests[$];
+    int first;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
+    fork
+      run_clocks();
+    join_none
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        script.delete();
+        span_fixed_on = 1'b0;
+        quiet(12);
+        $display("test %s", tests[i]);
+      end
+      run_test(tests[i]);
+    end
     finish_run();
   end
 

@@ -8,6 +8,8 @@ module xcheck_tb;
   localparam logic [11:0] IDLE_ADDRESS = 12'hF08;
   localparam logic [31:0] IDLE_VALUE = 32'h0000_1526;
   localparam logic [5:0] IDLE_RESET = 6'h20;
+  localparam logic [31:0] IDLE_RESET_WORD = 32'h0000_2020;
+  localparam int QUIET_CYCLES = 20;
   localparam int LANES = 32;
 
   // DUT
@@ -78,7 +80,7 @@ module xcheck_tb;
   end
 
   initial begin
-    #2000;
+    #6000;
     $fatal(1, "watchdog: the run did not end");
   end
 
@@ -106,6 +108,74 @@ module xcheck_tb;
       end
     end
   end
+
+  // TABLE WRITE CONTROLS
+  // The script lists them from the netlist. Steady ones (table clock gate
+  // enables and port 0 write controls) must hold their idle value from the
+  // release of the resets on, through later resets and accesses. Quiet ones
+  // (the load ports' index and command gates, the commit register) must hold
+  // it from the first edge after the reset stop releases, whenever no access
+  // is in flight.
+  `include "xcheck_probes.svh"
+
+  bit quiet = 1'b0;
+  int control_cycles = 0;
+  int control_errors = 0;
+  int steady_off [STEADY_COUNT];
+  int quiet_off [QUIET_COUNT];
+  realtime steady_first [STEADY_COUNT];
+  realtime quiet_first [QUIET_COUNT];
+  logic steady_seen [STEADY_COUNT];
+  logic quiet_seen [QUIET_COUNT];
+
+  always @(negedge clk) begin
+    if (released) begin
+      control_cycles++;
+      for (int index = 0; index < STEADY_COUNT; index++) begin
+        if (steady_value[index] !== STEADY_IDLE[index]) begin
+          report_control(steady_name[index], steady_value[index], STEADY_IDLE[index]);
+          if (steady_off[index] == 0) begin
+            steady_first[index] = $realtime;
+            steady_seen[index] = steady_value[index];
+          end
+          steady_off[index]++;
+        end
+      end
+      for (int index = 0; index < QUIET_COUNT; index++) begin
+        if (quiet && quiet_value[index] !== QUIET_IDLE[index]) begin
+          report_control(quiet_name[index], quiet_value[index], QUIET_IDLE[index]);
+          if (quiet_off[index] == 0) begin
+            quiet_first[index] = $realtime;
+            quiet_seen[index] = quiet_value[index];
+          end
+          quiet_off[index]++;
+        end
+      end
+    end
+  end
+
+  function automatic void report_control(string name, logic value, logic idle);
+    if (control_errors < 8) begin
+      $display("CONTROL %s is %b at %0.3f ns, expected %b", name, value, $realtime, idle);
+    end
+    control_errors++;
+  endfunction
+
+  // Each control that left its idle value, with the cycles in which it did.
+  function automatic void list_controls();
+    for (int index = 0; index < STEADY_COUNT; index++) begin
+      if (steady_off[index] > 0) begin
+        $display("CONTROL %s off its idle value in %0d of %0d cycles, first %b at %0.3f ns", steady_name[index],
+                 steady_off[index], control_cycles, steady_seen[index], steady_first[index]);
+      end
+    end
+    for (int index = 0; index < QUIET_COUNT; index++) begin
+      if (quiet_off[index] > 0) begin
+        $display("CONTROL %s off its idle value in %0d quiet cycles, first %b at %0.3f ns", quiet_name[index],
+                 quiet_off[index], quiet_seen[index], quiet_first[index]);
+      end
+    end
+  endfunction
 
   function automatic int unknown_bits(logic [191:0] value);
     int count = 0;
@@ -176,7 +246,7 @@ module xcheck_tb;
     s_axi_bready = 1'b0;
   endtask
 
-  task automatic idle_read();
+  task automatic idle_read(logic [31:0] expected);
     @(negedge clk);
     s_axi_araddr = IDLE_ADDRESS;
     s_axi_arvalid = 1'b1;
@@ -185,8 +255,8 @@ module xcheck_tb;
     @(negedge clk);
     s_axi_arvalid = 1'b0;
     wait_for(3, WAIT_LIMIT);
-    if (s_axi_rresp !== 2'b00 || s_axi_rdata !== IDLE_VALUE) begin
-      $error("IDLE read gave rresp %b rdata %h, expected OKAY and %h", s_axi_rresp, s_axi_rdata, IDLE_VALUE);
+    if (s_axi_rresp !== 2'b00 || s_axi_rdata !== expected) begin
+      $error("IDLE read gave rresp %b rdata %h, expected OKAY and %h", s_axi_rresp, s_axi_rdata, expected);
       errors++;
     end
     @(negedge clk);
@@ -194,6 +264,23 @@ module xcheck_tb;
   endtask
 
   // SEQUENCE
+  // One reset of a domain alone, for the minimum length, with no access in
+  // flight.
+  task automatic reset_alone(bit core);
+    @(negedge clk);
+    if (core) begin
+      rst_n = 1'b0;
+    end else begin
+      axi_rst_n = 1'b0;
+    end
+    repeat (2 * RESET_AXI_CYCLES) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    $display("reset of %s alone released at %0.3f ns", core ? "rst_n" : "axi_rst_n", $realtime);
+    repeat (QUIET_CYCLES) @(posedge clk);
+  endtask
+
   initial begin
     // both resets from time 0 for the minimum of 3 axi_clk cycles
     repeat (2 * RESET_AXI_CYCLES) @(posedge clk);
@@ -203,6 +290,10 @@ module xcheck_tb;
     released = 1'b1;
     $display("resets released at %0.3f ns", $realtime);
 
+    // The reset stop follows rst_n through the reset synchronizer and two
+    // more flops, so the load ports are judged from the fifth clk edge on.
+    repeat (5) @(posedge clk);
+    quiet = 1'b1;
     repeat (SETTLE_AXI_CYCLES) @(posedge axi_clk);
     @(negedge clk);
     if (!codes_are(IDLE_RESET, IDLE_RESET)) begin
@@ -210,8 +301,9 @@ module xcheck_tb;
       errors++;
     end
 
+    quiet = 1'b0;
     idle_write();
-    idle_read();
+    idle_read(IDLE_VALUE);
     repeat (4) @(posedge clk);
     @(negedge clk);
     if (!codes_are(IDLE_VALUE[5:0], IDLE_VALUE[13:8])) begin
@@ -219,12 +311,35 @@ module xcheck_tb;
       errors++;
     end
 
+    // each reset alone; IDLE returns to its reset value with the core reset only
+    repeat (4) @(posedge clk);
+    quiet = 1'b1;
+    reset_alone(1'b1);
+    @(negedge clk);
+    if (!codes_are(IDLE_RESET, IDLE_RESET)) begin
+      $error("dac_code after the core reset is not the reset idle code on every lane");
+      errors++;
+    end
+    reset_alone(1'b0);
+    quiet = 1'b0;
+    idle_read(IDLE_RESET_WORD);
+    repeat (4) @(posedge clk);
+    quiet = 1'b1;
+    repeat (QUIET_CYCLES) @(posedge clk);
+    @(negedge clk);
+
     if (unknown_cycles > 0) begin
       $error("control outputs or dac_code unknown in %0d of %0d cycles after reset", unknown_cycles, checked_cycles);
       errors++;
     end
+    if (control_errors > 0) begin
+      list_controls();
+      $error("table write controls off their idle value %0d times in %0d cycles", control_errors, control_cycles);
+      errors++;
+    end
     if (errors == 0) begin
-      $display("%0d cycles after reset with known outputs; IDLE written and read back", checked_cycles);
+      $display("%0d cycles after reset with known outputs and %0d table write controls idle; IDLE written and read back",
+               checked_cycles, STEADY_COUNT + QUIET_COUNT);
       $display("XCHECK PASS");
     end else begin
       $display("XCHECK FAIL %0d", errors);
