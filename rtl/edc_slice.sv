@@ -113,6 +113,7 @@ module edc_slice
     .PORT1_BIT (1)
   ) u_bank_a0 (
     .clk        (clk),
+    .core_stop  (core_stop),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .span_q     (span_q),
@@ -135,6 +136,7 @@ module edc_slice
     .PORT1_BIT (4)
   ) u_bank_a1 (
     .clk        (clk),
+    .core_stop  (core_stop),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .span_q     (span_q),
@@ -157,6 +159,7 @@ module edc_slice
     .PORT1_BIT (5)
   ) u_bank_a2 (
     .clk        (clk),
+    .core_stop  (core_stop),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .span_q     (span_q),
@@ -179,6 +182,7 @@ module edc_slice
     .PORT1_BIT (7)
   ) u_bank_a3 (
     .clk        (clk),
+    .core_stop  (core_stop),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .span_q     (span_q),
@@ -201,6 +205,7 @@ module edc_slice
     .PORT1_BIT (2)
   ) u_bank_b0 (
     .clk        (clk),
+    .core_stop  (core_stop),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .span_q     (span_q),
@@ -223,6 +228,7 @@ module edc_slice
     .PORT1_BIT (3)
   ) u_bank_b1 (
     .clk        (clk),
+    .core_stop  (core_stop),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .span_q     (span_q),
@@ -245,6 +251,7 @@ module edc_slice
     .PORT1_BIT (6)
   ) u_bank_b2 (
     .clk        (clk),
+    .core_stop  (core_stop),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .span_q     (span_q),
@@ -267,6 +274,7 @@ module edc_slice
     .PORT1_BIT (7)
   ) u_bank_b3 (
     .clk        (clk),
+    .core_stop  (core_stop),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .span_q     (span_q),

@@ -7,6 +7,7 @@ module edc_table_bank
   parameter int PORT1_BIT = 1
 ) (
   input  logic             clk,
+  input  logic             core_stop,
   input  logic             scan_en,
   input  logic             test_mode,
   input  logic [SPANW-1:0] span_q,
@@ -88,14 +89,15 @@ module edc_table_bank
   // CHIP SELECTS AND WRITE ENABLE
   // The group is clocked when an access enters it and while either port
   // is still selected, so it returns to deselected after the last access.
-  // The selected-port terms also clear an arbitrary power-up state.
+  // The reset stop also clocks it, so that a core reset leaves both ports
+  // deselected and port 0 reading, whatever they held at power-up.
   logic control_enable;
   logic control_gclk;
   logic csb0_q;
   logic csb1_q;
   logic web0_q;
 
-  assign control_enable = live0 | ld_sel | ~csb0_q | ~csb1_q;
+  assign control_enable = live0 | ld_sel | core_stop | ~csb0_q | ~csb1_q;
 
   edc_clock_gate u_gate_control (
     .clk         (clk),
