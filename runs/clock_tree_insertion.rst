@@ -581,8 +581,326 @@ revision (2,315). The final revision's ``axi_clk`` now meets 3.5 ns; ``clk``
 still misses it on both, by 0.70 ns on the base and 0.05 ns on the final
 revision.
 
+Pass 28: a designed clock structure
+-----------------------------------
+
+The gap between estimate and route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the routed layouts of pass 21 we timed the latest and the median ``clk``
+register stage by stage three ways, each at the slow corner: the flow's
+placement estimate after the tree stage, the same tree on the final placement,
+and the routed wires with the slow corner's extraction (in a timing session
+of the open timer). The flow's estimate does not use ``set_wire_rc -clock``:
+the router prices clock trunks by the layers they will take, about 0.16 to
+0.17 fF/um, and the nets at the registers with the signal values of met1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, routed less estimate (ns)
+     - Gap
+     - Cells moved or added behind the tree
+     - Capacitance and resistance per um
+     - Detour
+     - Slew
+   * - base, latest register
+     - +0.308
+     - +0.089
+     - +0.070
+     - +0.105
+     - +0.064
+   * - base, median register
+     - +0.093
+     - 0.000
+     - +0.071
+     - +0.003
+     - +0.030
+   * - final, latest register
+     - +0.332
+     - -0.037
+     - +0.178
+     - +0.087
+     - +0.123
+   * - final, median register
+     - +0.162
+     - -0.041
+     - +0.133
+     - +0.018
+     - +0.068
+
+The remainder is -0.02 ns on each path. The latest registers are late
+because one net on their path detoured (1,584 um routed for 974 um of Steiner
+length on the base) and, on the base, because two tree cells moved 68 and 90
+um in the stage behind the tree. On the median paths the gap is the wire
+capacitance and the slew it brings. Fitted over all routed clock nets, the
+extraction reads 1.66 ohm/um on met1 and met2 (the platform's values give
+0.893), 0.231 on met3 and met4 (0.157) and 0.025 on met5 (0.018), and 0.209,
+0.172, 0.220, 0.172 and 0.261 fF/um on met1 to met5 (0.172, 0.136, 0.215,
+0.148 and 0.154). With these per-layer values in place of the platform's, the
+estimate of the pass 21 tree read 4.024 ns against 4.200 ns routed on the base
+(mean error over all registers -0.040 ns) and 3.393 against 3.552 ns on the
+final revision (-0.062 ns). No single value for all clock wires brought the
+latest register within 0.34 ns, since that error sits on single detoured
+nets. The clock stage now times its tree with the fitted values.
+
+Three structures
+~~~~~~~~~~~~~~~~
+
+Each was built on the committed placements, the clock tree stage alone (one
+run each, 3 or 4 threads), and read at the slow corner on the placement
+estimate; the last was also routed (stages 6 to 11, 7 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure (slow corner, ns)
+     - Base insertion / skew
+     - Final insertion / skew
+   * - pass 21 flow, estimate; routed
+     - 3.930 / 0.293; 4.200 / 0.528
+     - 3.264 / 0.283; 3.552 / 0.546
+   * - 1: gate copies (groups of at most 20 registers within 150 um, 1,044 on
+       the base), the builder above them, estimate; routed
+     - 3.092 / 0.263; 3.560 / 0.600
+     - 3.607 / 0.344; 4.144 / 0.752
+   * - 2: gate copies and an H-tree of ``clkinv_16`` to a 4 x 4 grid of
+       taps, the builder below the taps and behind the gates, estimate
+     - 3.829 / 1.005
+     - not built
+   * - 2, the builder below the taps alone, no root buffers
+     - 3.156 / 0.525
+     - not built
+   * - 2, repeaters every 700 um, delay cells at early taps
+     - 3.375 / 0.519
+     - 3.242 / 0.462
+   * - 3: the same trunk, a ``clkbuf_16`` leaf for each group of at most 12
+       gates within 200 um below each tap, gate copies of at most 10 registers
+       within 100 um, estimate
+     - 2.865 / 0.545
+     - not built
+   * - 3, delay cells in front of early leaves, estimate; routed with the
+       trunk at double width and spacing
+     - 3.018 / 0.373; 3.536 / 0.416
+     - 2.992 / 0.390; 3.661 / 0.516
+   * - 3, trunk spaced on met4 and met5 and wide on met4 only, taps to their
+       leaves on met3 and met4, estimate at the fitted values; routed
+     - 3.046 / 0.330; 3.399 / 0.405
+     - 3.048 / 0.339; 3.467 / 0.405
+
+Structure 1 moved with the builder as before. Structure 2 reached its taps
+together (within 0.1 ns at about 1.3 ns on the estimate), but the builder's
+trees below them took 0.4 to 1.1 ns and differed by tap, and with trees behind
+the gates it put a ``clkbuf_16`` root and two inverters behind every gate
+copy. Structure 3 replaces them with one leaf level. Its early registers were
+the ungated ones, which now hang on leaves of their own, and the leaves of
+lightly loaded taps, about 0.4 ns before the heaviest; delay cells in front of
+each early leaf, as many as its gap to the latest leaf's mean calls for, in
+two rounds against that first mean, took the skew to 0.33 to 0.39 ns. A round
+that chases a new latest mean never settled: each added cell loads its tap,
+and the latest mean rose 0.05 ns a round over eight rounds.
+
+Routed, the trunk of structure 3 came 0.46 ns later than its estimate. Its
+node nets read 0.07 to 0.32 pF on 0.26 fF/um, against the 0.16 fF/um that the
+estimate gave the wide wires, and the taps' nets to their leaves, routed low,
+0.4 to 1.0 kohm. Double width on met5 only adds capacitance, since a met5 wire
+of 1 mm has about 25 ohm against the driver's hundreds, so the rule now widens
+met4 alone, and the tap nets go on met3 and met4. The run with both changes, and with the
+clock stage timing its tree at the fitted values, came 0.14 ns (base) and
+0.19 ns (final) earlier once routed. The three changes were made together, so
+the table does not split the gain among them.
+
+At the slow corner on the routed base, the trunk reaches the tap outputs at
+2.05 to 2.14 ns, a tap output reaches its leaf's gates 0.3 to 0.6 ns later
+(leaf buffer and up to two delay cells), the gate takes 0.3 to 0.42 ns, and
+the wire behind it 0.001 ns. The latest register sat behind a ``clkbuf_8``
+that the repair on the routed wires had put behind a gate copy at its largest
+size (0.29 ns). The repair now copies such a gate for the farther half of its
+registers, as it copies buffers (commit "Copy a clock gate that drives a slow
+leaf at its largest size ...").
+
+Placement seeds 2 to 4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The same flow on the placements of seeds 2 to 4 (pass 22's placements; stages 6
+to 11, 2 threads each), read by the flow's route check at the slow corner. The
+routed figures are with the gate copy of the repair, which changed only base
+seed 3 and final seed 2 (one copy each, final seed 2 reading the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Base estimate insertion / skew
+     - Base routed insertion / skew
+     - Final estimate insertion / skew
+     - Final routed insertion / skew
+   * - 2
+     - 3.043 / 0.319
+     - 3.393 / 0.493
+     - 3.049 / 0.328
+     - 3.450 / 0.400
+   * - 3
+     - 3.063 / 0.338
+     - 3.574 / 0.605 (3.441 / 0.471 with the gate copy)
+     - 3.056 / 0.350
+     - 3.453 / 0.479
+   * - 4
+     - 2.974 / 0.322
+     - 3.348 / 0.498
+     - 3.070 / 0.357
+     - 3.425 / 0.547
+
+Every draw meets 3.5 ns and 0.6 ns; the latest is 3.453 ns and the widest skew
+0.547 ns. Over the eight draws the insertion lies within 0.11 ns, where the
+builder's tree spread over 0.5 ns (pass 21).
+
+Idle power
+~~~~~~~~~~
+
+The first ``make signoff`` on the structure (pass 29 below) showed the price:
+squelched idle standard-cell power rose from 6.8% to 20.3% of full load on the
+base (limit 15%). Behind closed gates the clock still toggles every gate
+copy's clock pin, every leaf and every delay cell. On that base the idle clock
+power was 15.3 mW against 4.5 mW in pass 21: 3.9 mW in the 1,787 clock gates,
+7.4 mW in the 292 ``clkbuf_16`` leaves and their nets, 2.1 mW in the trunk and
+taps and 1.7 mW in delay cells (typical corner, the idle window of the
+workload run).
+
+Weaker leaves and fewer copies were tried on the same placements (stages 6 to
+11, 3 to 6 threads, the own idle power check on each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change against the committed structure (base, routed)
+     - ``clk`` insertion / skew (ns)
+     - Idle / full load
+   * - none (pass 29)
+     - 3.399 / 0.405
+     - 20.3%
+   * - ``clkbuf_8`` leaves, ``clkbuf_1`` delay cells
+     - 3.387 / 0.537
+     - 17.7%
+   * - the same, gate copies of up to 16 registers within 150 um
+     - 3.310 / 0.514 (final 3.439 / 0.565)
+     - 15.6% (final 14.1%)
+   * - the same, ``sdlclkp_2`` up to 8 registers
+     - 3.325 / 0.493
+     - 15.8%
+   * - the same as the fourth row, fewer delay cells
+     - 3.270 / 0.514
+     - 15.5%
+   * - gate copies within 200 um
+     - 3.415 / 0.536
+     - 15.1%
+   * - gate copies within 250 um
+     - 3.628 / 0.731
+     - not run
+   * - within 200 um, ``clkbuf_4`` leaves for up to six gates
+     - 3.347 / 0.595
+     - 14.4%
+   * - leaf groups of up to 16 gates within 250 um
+     - 3.446 / 0.660 to 3.647 / 0.858
+     - not run
+
+The variants that came under 15% did so with 0.005 to 0.05 ns of skew in hand.
+On the placement of the RTL change of review case AR-2 (commit "Let the reset
+stop open the clock gate ...") the 200 um variant with ``clkbuf_2`` delay
+cells read 3.649 / 0.971 ns (base) and 3.551 / 0.773 ns (final): the weaker
+leaves and gates left 84 slow leaves to the repair on the routed wires, whose
+growths and copies unbalanced the tree. The committed structure read 3.457 /
+0.479 and 3.496 / 0.510 ns on that placement, and 19.2% idle on the base.
+
+A fourth structure made each leaf a ``sdlclkp_4`` whose enable is the OR of
+its gates' enables (412 OR cells on the base), so that squelched slots stop
+the leaves too. It took the base to 8.3% idle, but the leaf gate's delay
+follows its load, and the tree read 3.748 / 0.985 ns (base) and 3.850 / 0.963
+ns (final, with 0.175 ns of clock-pin slew at typical) on the same placement.
+
+The flow keeps the committed structure, which meets the clock targets on all
+eight draws, and the idle power target is missed (see the pending list).
+
+Pass 29: the first clean-checkout sign-off
+------------------------------------------
+
+``make signoff`` from a clean clone with an empty ``build/`` on commit "Build
+the clk tree as a designed structure ..." (7 threads for each layout, 12 for
+sign-off). Both revisions end in SIGNOFF PASS (28 checks each, setup +0.174
+ns and hold +0.128 ns on the base), and the own clock check passes at every
+corner and mode: ``clk`` 3.399 / 0.405 ns (base) and 3.467 / 0.405 ns (final)
+at the slow corner. Two own checks failed on both revisions:
+
+* the shift timing of the read capture registers stopped at "found 105 read
+  capture gates, expected 16", since it did not know the gate copies (fixed
+  in commit "Let the shift timing check of the read capture registers count
+  each of the 16 capture gates with its copies ..."; it then read hold +0.658
+  and +0.144 ns on these layouts),
+* idle power: 20.31% of full load on the base (76.5 mW full, 15.5 mW idle)
+  and over 15% on the final revision (see Idle power above).
+
+Pass 30: release 1.0
+--------------------
+
+``make signoff`` from a clean clone with an empty ``build/`` on commit
+eed6cc6 ("Let the reset stop open the clock gate of each central table
+copy's chip-select and write-enable registers ..."), which adds to pass 29 the
+gate copy in the repair, the fixed shift timing check, the bench runs and
+four-state check of the review of the architecture change, and the RTL change
+of its case AR-2. The RTL change moved synthesis (34,599 and 38,638 cells
+against 35,249 and 38,344) and with it every placement. 30 steps passed and 2
+failed (``runs/signoff_release_1_0.txt`` holds the excerpts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Base
+     - Final
+   * - sign-off
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+   * - setup / hold (sign-off, every mode and corner)
+     - +0.287 / +0.106 ns
+     - +0.128 / +0.139 ns
+   * - ``clk`` insertion / skew, slow corner
+     - 3.457 / 0.479 ns
+     - 3.495 / 0.510 ns
+   * - ``axi_clk`` insertion / skew, slow corner
+     - 2.982 / 0.120 ns
+     - 3.172 / 0.284 ns
+   * - clock cells, gate copies, leaf delay cells
+     - 718, 1,340, 396
+     - 728, 1,418, 388
+   * - idle power against full load (own check)
+     - 19.22% (fails)
+     - 17.68% (fails)
+   * - power (sign-off)
+     - 169.4 mW
+     - 178.0 mW
+   * - IR drop VDD / VSS
+     - 1.34% / 1.37%
+     - 1.35% / 1.38%
+   * - utilization, routed
+     - 42.7%
+     - 47.4%
+
+The placed global route of the new netlists lacks 1,084 tracks (base) and
+3,234 (final), against 147 and 2,351 before, and detailed routing again
+closes with no violation. The final revision's ``clk`` meets 3.5 ns by
+0.005 ns. The same structure
+on the placements of the pass 29 netlist and of seeds 2 to 4 came to 3.35 to
+3.47 ns, so the margin of this placement is the smallest of the ten draws. The
+flow's route check read the same figures as the own clock check. In shift
+mode sign-off 1.6d again gave none of the 512 read capture registers a clock
+or a slack row at the slow corner, on either revision. The lock check passed
+on the same files in the working checkout; in the clean clone sign-off found
+no lock to compare and marked it not applicable.
+
 Not done
 --------
+
+The items below predate pass 28.
 
 * A hand-built tree balanced by delay cells; by the reckoning of pass 12 it
   would still lie near the target before routing. Since pass 16 the repair on

@@ -558,6 +558,45 @@ estimate.
      - 13,820 to 23,400 (base), 25,457 to 32,401 (final); met5 0
      - not run
      - as in pass 22
+   * - clock_tree_insertion, pass 28, base and final (designed clock
+       structures on the committed placements; stages 6 to 11 of the last)
+     - routed; route check: clk 3.399 / 0.405 ns (base), 3.467 / 0.405 ns
+       (final); seeds 2 to 4: 3.348 to 3.453 ns, skew 0.400 to 0.547 ns
+     - +0.074 / +0.023
+     - 0.000
+     - +0.137 / +0.142 (ff)
+     - as in pass 21 placed
+     - 0 (router)
+     - not read
+   * - clock_tree_insertion, pass 29, base and final (make signoff on a clean
+       clone, first designed structure)
+     - SIGNOFF PASS both; own checks fail on shift timing (gate copies not
+       counted) and idle power (20.3% base)
+     - sign-off +0.174 (base)
+     - 0.000
+     - sign-off +0.128 (base)
+     - as in pass 21 placed
+     - 0 (router and sign-off)
+     - not read
+   * - clock_tree_insertion, pass 30, base (release 1.0, make signoff on a
+       clean clone of commit eed6cc6)
+     - SIGNOFF PASS; every own check passes but idle power (19.22%); clk
+       3.457 / 0.479 ns
+     - +0.172 (sign-off +0.287)
+     - 0.000
+     - +0.128 (ff; sign-off +0.106)
+     - 1,084 placed, 1,795 behind the tree (0)
+     - 0 (router and sign-off)
+     - 576,654 (42.7%)
+   * - clock_tree_insertion, pass 30, final (the same)
+     - SIGNOFF PASS; every own check passes but idle power (17.68%); clk
+       3.495 / 0.510 ns
+     - +0.015 (sign-off +0.128)
+     - 0.000
+     - +0.150 (ff; sign-off +0.139)
+     - 3,234 placed, 4,274 behind the tree (0)
+     - 0 (router and sign-off)
+     - 641,313 (47.4%)
 
 The records are "Synthesis size and the choice of NSEG", "Placement at
 NSEG = 16", "Congestion fallback for the register tables", "Readback chain
