@@ -199,7 +199,10 @@ coverage was at stake.
      - high
      - Every SRAM input gets 0.5 ns of extra hold margin. The full-cycle
        setup budget of these paths absorbs the added delay.
-     - SDC: SRAM input hold margin. Sign-off timing run at the fast corner.
+     - SDC: SRAM input hold margin. Sign-off timing of release 1.0 at the
+       fast corner, with 0.55 ns of hold uncertainty on the 16 macro clock
+       pins: worst hold slack over the 440 SRAM input pins +0.137 ns (base)
+       and +0.146 ns (final).
    * - AR-1
      - Linearizer copy 1 has no read path. A write that misses copy 1 of
        one segment (a wrong strobe, or a late enable at that copy's own
@@ -245,7 +248,10 @@ coverage was at stake.
      - Bench run ``test=commit_sweep``: the first unsquelched slot at each
        edge from 13 before to 13 after the handshake of a write to a left
        tail entry, a linearizer I segment and a central A entry, checked in
-       every copy and in lanes of both groups and rails.
+       every copy and in lanes of both groups and rails. Sign-off timing of
+       release 1.0 at the slow corner: every endpoint meets setup, and the
+       worst path from ``squelch`` ends at the register file's completion
+       toggle with +1.751 ns (base) and +0.814 ns (final).
    * - AR-4
      - Synthesis or the clock tree builder can merge registers and gates
        with equal inputs (the linearizer copies, the tail halves' span

@@ -540,8 +540,9 @@ layouts in pass 28 of the record "Clock insertion delay in the frozen core":
    * - total
      - 3.50
 
-The reserve covers a buffer that the repair on the routed wires puts behind a
-gate whose registers see too much slew (about 0.3 ns).
+The reserve covers what the repair on the routed wires changes on the tree,
+where it grows or copies a leaf or a gate whose registers see too much slew,
+and the spread of routed wires against the estimate.
 
 Squelched idle standard-cell power, with the clock running, must stay within
 15% of the power at full load. The workload run of the testbench gives both
@@ -572,4 +573,7 @@ cells, at 16 it had 32,575, so 16 comes nearest the planned 38,000. With the
 linearizer multiply split over two stages the base revision had 33,708 cells
 and the final one 38,046 (run synthesis_split). The table copies and tail
 halves of the congestion fallback bring them to 34,403 and 39,184, and the
-load ports at the tables to 34,647 and 39,035.
+load ports at the tables to 34,647 and 39,035. The RTL of release 1.0, with the
+clock gates per rail and per index copy and the change of review case AR-2,
+synthesizes to 34,599 (base) and 38,638 (final) cells as sign-off counts
+them, with 6,874 and 7,198 flip-flops.
