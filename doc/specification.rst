@@ -500,7 +500,7 @@ flip-flops sit behind a gate. The SRAM clock pins are ungated and balanced
 with the capture registers. The ``axi_clk`` tree is balanced to the insertion
 delay of the ``clk`` tree.
 
-The ``clk`` tree is built in four levels:
+The ``clk`` tree is built in these steps:
 
 * Trunk. An H-tree of ``clkinv_16`` from the pin at the middle of the north
   edge to 16 taps, one at the centre of each cell of a 4 x 4 grid over the
@@ -511,13 +511,23 @@ The ``clk`` tree is built in four levels:
   spacing, and met4 at double width.
 * Leaves. Each tap drives a ``clkbuf_16`` for each group of at most 12 gates
   and SRAM clock pins within 200 um, placed at its group. Registers without a
-  gate hang on leaves of their own.
+  gate hang on leaves of their own. A tap with more than 10 leaves gets copies
+  beside it on its own input, one for each further group of at most 10 leaves.
 * Gates. A gate whose registers spread over more than 100 um, or that has
   more than 10 of them, is copied once for each group, and each copy stands at
   its group. A copy that drives more than four registers is a
   ``sdlclkp_4``. Equivalence covers the copies.
+* Leaf gates. A leaf that drives clock gates alone, none of them a read
+  capture gate, gets a ``sdlclkp_4`` in front of it where its gates are
+  reached at least 0.2 ns before the leaf target. Its enable is the OR of its
+  gates' enables and its test enable the OR of theirs, so it is open whenever
+  one of its gates is, and a squelched slot stops the leaf buffer, its net and
+  its gates' clock pins too. The leaf target is the latest leaf's mean arrival
+  at the placement estimate or 2.88 ns, whichever is later; a leaf gate that
+  brings its leaf past the target is taken out again.
 * Balance. Delay cells (``clkbuf_2``, about 0.2 ns) go in front of each leaf
-  whose registers are reached early, up to the latest leaf.
+  (behind its leaf gate, where it has one) whose registers are reached before
+  the leaf target.
 
 The budget at the slow corner, from the cell and wire delays of the routed
 layouts in pass 28 of the record "Clock insertion delay in the frozen core":

@@ -77,10 +77,10 @@ proc delay_until {reference sinks insert_options} {
 }
 
 # LEAF BALANCE
-# Leaves whose registers are reached early get delay cells at their input, as
-# many as their gap to the latest leaf's mean calls for, in two rounds against
-# that first mean. A round that chases a new latest mean never settles, since
-# every cell added loads its tap.
+# Leaves whose registers are reached early get delay cells at their input (behind
+# a leaf gate, where one stands), as many as their gap to the target calls for,
+# in two rounds against the target set below. A round that chases a new latest
+# mean never settles, since every cell added loads its tap.
 proc tree_sinks {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -105,15 +105,164 @@ set leaf_sinks {}
 foreach leaf $leaf_cells {
   dict set leaf_sinks $leaf [tree_sinks [[[$block findInst $leaf] findITerm X] getNet]]
 }
+
+# LEAF GATES
+# A leaf whose loads are all clock gates gets a clock gate in front of it,
+# enabled by the OR of their enables and of their test enables, where its gates
+# are reached earlier than the leaf target by at least leaf_gate_gap. The gate
+# then takes the place of delay cells that the leaf would get below, so the
+# insertion delay stays the target's, and a squelched slot stops the leaf
+# buffer, its net and its gates' clock pins as well as the registers. The target
+# is the latest leaf's mean arrival or leaf_target, whichever is later. A leaf
+# gate that brings its leaf past the target is taken out again. The read
+# capture gates, whose enable test mode holds at 0 in shift, keep their leaves
+# open.
+set leaf_or_count 0
+
+# The OR of the nets by a tree of leaf_or_cells at location. Returns the net
+# and the cells.
+proc or_tree {nets name location} {
+  set cells {}
+  while {[llength $nets] > 1} {
+    set next {}
+    for {set index 0} {$index < [llength $nets]} {incr index 4} {
+      set inputs [lrange $nets $index [expr {$index + 3}]]
+      if {[llength $inputs] == 1} {
+        lappend next [lindex $inputs 0]
+        continue
+      }
+      set master [$::db findMaster [dict get $::leaf_or_cells [llength $inputs]]]
+      incr ::leaf_or_count
+      set inst [odb::dbInst_create $::block $master ${name}_or$::leaf_or_count]
+      foreach input $inputs pin [lrange {A B C D} 0 [expr {[llength $inputs] - 1}]] {
+        [$inst findITerm $pin] connect $input
+      }
+      set net [odb::dbNet_create $::block ${name}_or${::leaf_or_count}_net]
+      [$inst findITerm X] connect $net
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+      lappend cells $inst
+      lappend next $net
+    }
+    set nets $next
+  }
+  return [list [lindex $nets 0] $cells]
+}
+
+# The distinct nets on pin of the clock gates that leaf_net drives, or none if
+# it drives anything else or a read capture gate.
+proc gate_nets {leaf_net pin} {
+  set nets {}
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match *sdlclkp* [[$inst getMaster] getName]] || [regexp {u_gate_cap[01]} [$inst getName]]} {
+      return {}
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      error "clock gate [$inst getName] has no $pin net"
+    }
+    dict set nets [$net getName] $net
+  }
+  return [dict values $nets]
+}
+
+proc front_gate {leaf} {
+  set leaf_inst [$::block findInst $leaf]
+  set input [$leaf_inst findITerm A]
+  set tap_net [$input getNet]
+  set leaf_net [[$leaf_inst findITerm X] getNet]
+  set location [$leaf_inst getLocation]
+  set gated_net [odb::dbNet_create $::block ${leaf}_gate_net]
+  $gated_net setSigType CLOCK
+  set gate [odb::dbInst_create $::block $::leaf_gate_master ${leaf}_gate]
+  $gate setLocation {*}$location
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $tap_net
+  [$gate findITerm GCLK] connect $gated_net
+  lassign [or_tree [gate_nets $leaf_net GATE] ${leaf}_gate_enable $location] enable enable_cells
+  lassign [or_tree [gate_nets $leaf_net SCE] ${leaf}_gate_test $location] test test_cells
+  [$gate findITerm GATE] connect $enable
+  [$gate findITerm SCE] connect $test
+  $input disconnect
+  $input connect $gated_net
+  return [list $tap_net [concat [list $gate] $enable_cells $test_cells]]
+}
+
+proc remove_front_gate {leaf record} {
+  lassign $record tap_net cells
+  set input [[$::block findInst $leaf] findITerm A]
+  $input disconnect
+  set nets {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  $input connect $tap_net
+}
+
+set means {}
+dict for {leaf pins} $leaf_sinks {
+  dict set means $leaf [sink_mean $pins]
+}
+set latest_leaf [tcl::mathfunc::max {*}[dict values $means]]
+set latest [expr {max($latest_leaf, $leaf_target)}]
+set leaf_gate_master [$db findMaster $leaf_gate_cell]
+set leaf_gates {}
+set gate_leaves 0
+dict for {leaf mean} $means {
+  if {[llength [gate_nets [[[$block findInst $leaf] findITerm X] getNet] GATE]] == 0} {
+    continue
+  }
+  incr gate_leaves
+  if {$latest - $mean >= $leaf_gate_gap} {
+    dict set leaf_gates $leaf [front_gate $leaf]
+  }
+}
+global_connect
+estimate_parasitics -placement
+set gate_report [open $layout_dir/reports/leaf_gates.rpt w]
+puts $gate_report [format "latest leaf %.3f ns, target %.3f ns, gap for a gate %.3f ns" $latest_leaf $latest $leaf_gate_gap]
+puts $gate_report [format "%-44s %8s %8s %s" leaf gap after gate]
+set removed 0
+dict for {leaf mean} $means {
+  if {![dict exists $leaf_gates $leaf]} {
+    continue
+  }
+  set after [sink_mean [dict get $leaf_sinks $leaf]]
+  set kept [expr {$after <= $latest}]
+  puts $gate_report [format "%-44s %8.3f %8.3f %s" $leaf [expr {$latest - $mean}] $after [expr {$kept ? "kept" : "taken out"}]]
+  if {!$kept} {
+    remove_front_gate $leaf [dict get $leaf_gates $leaf]
+    dict unset leaf_gates $leaf
+    incr removed
+  }
+}
+close $gate_report
+estimate_parasitics -placement
+set leaf_gate_or_cells 0
+dict for {leaf record} $leaf_gates {
+  incr leaf_gate_or_cells [expr {[llength [lindex $record 1]] - 1}]
+}
+puts "leaf gates [dict size $leaf_gates] of $gate_leaves leaves of gates ($removed taken out again), $leaf_gate_or_cells OR cells"
+
 set leaf_delay_cells 0
-set latest {}
 foreach round {1 2} {
   set means {}
   dict for {leaf pins} $leaf_sinks {
     dict set means $leaf [sink_mean $pins]
-  }
-  if {$latest eq {}} {
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
   }
   dict for {leaf mean} $means {
     set cells [expr {int(floor(($latest - $mean) / $leaf_delay_step + 0.5))}]
@@ -210,7 +359,7 @@ foreach inst [$block getInsts] {
   }
 }
 set lines [clock_report $layout_dir/reports/clock_tree.rpt]
-lappend lines "clock_cells $clock_cells" "gate_copies $gate_copies" "leaf_delay_cells $leaf_delay_cells" "axi_clk_delay_cells $axi_delay_cells" "sram_delay_cells $sram_delay_cells"
+lappend lines "clock_cells $clock_cells" "gate_copies $gate_copies" "tap_copies $tap_copies" "leaf_gates [dict size $leaf_gates]" "leaf_gate_or_cells $leaf_gate_or_cells" "leaf_delay_cells $leaf_delay_cells" "axi_clk_delay_cells $axi_delay_cells" "sram_delay_cells $sram_delay_cells"
 lappend lines [format "sram_clock_offset_ns %.3f" $worst_offset]
 write_summary clock_tree [concat $lines [slack_lines] [area_lines]]
 

@@ -173,6 +173,55 @@ foreach tap_net $tap_nets {
   }
 }
 
+# TAP COPIES
+# A tap with more than tap_leaves leaves gets copies beside it on its own input,
+# one for each further group of at most tap_leaves of its leaves, split by
+# location; the group nearest the tap stays on it. Each tap net then reaches a
+# part of its grid cell, with sharper edges at the leaves, and the branch in
+# front gains only the copies' input pins.
+set tap_copies 0
+set copy_nets {}
+foreach tap_net $tap_nets {
+  set tap_inst [[$tap_net getFirstOutput] getInst]
+  set leaves {}
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend leaves $iterm
+    }
+  }
+  if {[llength $leaves] <= $tap_leaves} {
+    continue
+  }
+  set groups [split_group $leaves 1e9 $tap_leaves]
+  lassign [pin_location [$tap_inst findITerm A]] tap_x tap_y
+  set nearest 0
+  set nearest_distance inf
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [group_centre [lindex $groups $index]] x y
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+  }
+  set input_net [[$tap_inst findITerm A] getNet]
+  lassign [$tap_inst getLocation] x y
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {$index == $nearest} {
+      continue
+    }
+    incr tap_copies
+    set copy_net [clock_cell [$tap_inst getMaster] [$tap_inst getName]_copy$tap_copies [um $x] [um $y] $input_net]
+    foreach iterm [lindex $groups $index] {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lappend copy_nets $copy_net
+  }
+}
+lappend tap_nets {*}$copy_nets
+puts "tap copies $tap_copies"
+
 global_connect
 detailed_placement
 foreach net $trunk_nets {

@@ -47,12 +47,26 @@ set trunk_columns 4
 set trunk_rows 4
 set trunk_spacing 700.0
 set trunk_halo 8.0
+# A tap drives at most this many leaves; further groups get copies beside it.
+set tap_leaves 10
 
 # Leaf buffers below the taps, each for a group of gates and SRAM clock pins.
 set leaf_cell sky130_fd_sc_hd__clkbuf_16
 set leaf_span 200
 set leaf_size 12
 set leaf_delay_step 0.2
+
+# Leaf gates in front of leaves of gates (clock_tree.tcl): a sdlclkp_4 driving
+# one clkbuf_16 takes about 0.27 ns at the slow corner at the placement
+# estimate. Leaves are balanced to leaf_target, or to the latest leaf if that is
+# later; on the release placements the latest leaf's mean lay at 2.76 to 2.79
+# ns, and a target of 2.88 ns left about 100 leaves of each revision room for a
+# gate with the latest register under the earlier structure's ("Clock insertion
+# delay in the frozen core", pass 31).
+set leaf_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set leaf_gate_gap 0.2
+set leaf_target 2.88
+set leaf_or_cells {2 sky130_fd_sc_hd__or2_1 3 sky130_fd_sc_hd__or3_1 4 sky130_fd_sc_hd__or4_1}
 
 # Per-layer resistance (kohm/um) and capacitance (pF/um) fitted to the routed
 # clock nets of the slow corner's extraction ("Clock insertion delay in the
