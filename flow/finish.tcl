@@ -45,7 +45,10 @@ read_constraints
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 \
   > $reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/final_hold.rpt
+# Design rules with scan_en and test_mode free, as sign-off reads their nets.
+unset_case_analysis [get_ports [list $scan_enable test_mode]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_design_rules.rpt
+set_case_analysis 0 [get_ports [list $scan_enable test_mode]]
 set lines [concat [slack_lines] [clock_report $reports/final_clock.rpt] [area_lines]]
 
 # Slew at the clock pins of registers, macros and clock gates at typical,

@@ -64,6 +64,9 @@ proc repair {cluster_size timing {clock_step leaves}} {
     trim_sram_clocks
   } elseif {$clock_step eq "drivers"} {
     strengthen_clock_leaves
+  } elseif {$clock_step eq "balance"} {
+    balance_clock_leaves
+  } elseif {$clock_step eq "none"} {
   } else {
     split_clock_leaves $cluster_size
   }
@@ -550,6 +553,126 @@ proc late_port_registers {} {
   return $late
 }
 
+# LEAF BALANCE
+# The delay cells in front of the leaves were counted on the placement's
+# estimate, and the routed tap nets reach their leaves up to 0.25 ns apart from
+# it: on placement seed 3 of the base the latest registers sat behind a leaf
+# with three delay cells and the earliest behind one with one, for 0.679 ns of
+# skew. On the routed wires, a leaf whose latest register lies within
+# balance_band of the latest of all loses the delay cell next to it, if its
+# earliest register then stays after the earliest of all, and a leaf whose
+# earliest register lies within balance_band of the earliest of all gains one,
+# if its latest then stays before the latest of all. Either move must leave the
+# paths into (or out of) the leaf's registers balance_slack of setup beyond the
+# cell's delay: on the final revision of pass 31 a move without that check took
+# setup from +0.011 to -0.125 ns. Returns the cells taken out and put in.
+proc leaf_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {__(clk)?(buf|inv)_|sdlclkp} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[leaf_registers [$output getNet]]
+        }
+      }
+    } else {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
+# Worst setup slack at the slow corner through the given pin of each register,
+# its data inputs (D) or its outputs (Q); a macro counts with all its pins.
+proc register_slack {names side} {
+  set worst 1e9
+  foreach name $names {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no register $name"
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {($side eq "Q" && ![$iterm isOutputSignal]) || ($side eq "D" && [$iterm isOutputSignal])} {
+        continue
+      }
+      set slack [get_property [get_pins $name/[$mterm getName]] slack_max]
+      if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+proc balance_clock_leaves {} {
+  set arrivals {}
+  dict for {pin time} [dict get [clock_arrivals slow] clk] {
+    dict set arrivals [string map {\\ {}} $pin] $time
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  set removed 0
+  set added 0
+  set leaves {}
+  foreach inst [$::block getInsts] {
+    if {[regexp {_leaf[0-9]+$} [$inst getName]] && [regexp {__clkbuf_} [[$inst getMaster] getName]]} {
+      lappend leaves $inst
+    }
+  }
+  foreach inst $leaves {
+    set times {}
+    set registers {}
+    foreach pin [leaf_registers [[$inst findITerm X] getNet]] {
+      set key [string map {\\ {}} $pin]
+      if {[dict exists $arrivals $key]} {
+        lappend times [dict get $arrivals $key]
+        dict set registers [file dirname $pin] 1
+      }
+    }
+    if {[llength $times] == 0} {
+      continue
+    }
+    set leaf_latest [tcl::mathfunc::max {*}$times]
+    set leaf_earliest [tcl::mathfunc::min {*}$times]
+    set input [$inst findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    set cell [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if {$leaf_latest > $latest - $::balance_band && $cell ne "NULL"
+        && [[$cell getMaster] getName] eq $::clock_delay_cell && [string match clock_delay* [$cell getName]]} {
+      set cell_delay [expr {[lindex [pin_arrival [instance_pin [$cell getName] X]] 1]
+        - [lindex [pin_arrival [instance_pin [$cell getName] A]] 1]}]
+      if {$leaf_earliest - $cell_delay < $earliest
+          || [register_slack [dict keys $registers] D] < $cell_delay + $::balance_slack} {
+        continue
+      }
+      set feed [[$cell findITerm A] getNet]
+      set output_net [$driver getNet]
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output_net
+      puts [format "leaf %s: latest register %.3f ns, delay cell taken out" [$inst getName] $leaf_latest]
+      incr removed
+    } elseif {$leaf_earliest < $earliest + $::balance_band && $leaf_latest + $::leaf_delay_step < $latest
+        && [register_slack [dict keys $registers] Q] >= $::leaf_delay_step + $::balance_slack} {
+      insert_buffer -buffer_cell $::clock_delay_cell -load_pins [list [$inst getName]/A] \
+        -buffer_name clock_delay -net_name clock_delay
+      puts [format "leaf %s: earliest register %.3f ns, delay cell put in" [$inst getName] $leaf_earliest]
+      incr added
+    }
+  }
+  puts "leaf balance: $removed delay cells taken out, $added put in"
+  return [expr {$removed + $added}]
+}
+
 # ROUTE
 # First on top of the old wires, which keeps most nets as the repair timed them.
 # Where that leaves violations after a few rounds, the nets that the report
@@ -654,8 +777,7 @@ proc repair_round {name cluster_size timing {clock_step leaves}} {
   write_stage 10_route_repair
   load_parasitics
   set slow_leaves [dict size [slow_clock_leaves]]
-  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
-  set design_rules [regexp -all {VIOLATED} $text]
+  set design_rules [design_rule_violations]
   lappend ::lines "${name}_route $how" "${name}_route_violations $violations" \
     [format "%s_slow_wns_ns %.3f" $name [sta::worst_slack -max -corner slow]] \
     [format "%s_fast_hold_ns %.3f" $name [sta::worst_slack -min -corner fast]] \
@@ -663,10 +785,20 @@ proc repair_round {name cluster_size timing {clock_step leaves}} {
   return [list $violations $how]
 }
 
-proc clean {} {
+# Slew and load are judged with scan_en and test_mode free, since sign-off
+# judges their nets in every mode: on the final revision of pass 31 a routed
+# detour gave a buffer of the scan enable tree 1.26 ns of slew at the slow
+# corner, which the case analysis had hidden from this stage.
+proc design_rule_violations {} {
+  unset_case_analysis [get_ports [list $::scan_enable test_mode]]
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set_case_analysis 0 [get_ports [list $::scan_enable test_mode]]
+  return [regexp -all {VIOLATED} $text]
+}
+
+proc clean {} {
   return [expr {[sta::worst_slack -max -corner slow] >= 0 && [sta::worst_slack -min -corner fast] >= 0
-    && [dict size [slow_clock_leaves]] == 0 && ![regexp {VIOLATED} $text]}]
+    && [dict size [slow_clock_leaves]] == 0 && [design_rule_violations] == 0}]
 }
 
 load_parasitics
@@ -701,6 +833,13 @@ if {$violations == 0 && ![clean]} {
   } else {
     lassign [repair_round round2 [expr {$leaf_cluster_size / 2}] 1] violations how
   }
+}
+
+# A slew or load violation left on the scan enable or test mode nets, whose
+# case analysis keeps the router's repair off them, gets a round of the
+# design-rule repair with the case lifted.
+if {$violations == 0 && [design_rule_violations] > 0} {
+  lassign [repair_round rules 0 1 none] violations how
 }
 
 set late_srams [late_sram_clocks]
@@ -767,6 +906,35 @@ if {$violations == 0 && $skew_before > $skew_limit && [llength [info commands ro
     lassign [route] violations how
     write_stage 10_route_repair
     load_parasitics
+  }
+}
+
+# The routed leaf balance above runs while the skew lies over balance_aim, as
+# trials that are kept only where the skew falls.
+foreach round {1 2} {
+  set skew_before [clock_skew slow]
+  if {$violations != 0 || $skew_before <= $balance_aim || [llength [info commands route_repair_begin]] == 0} {
+    break
+  }
+  route_repair_begin
+  lassign [repair_round balance$round 0 0 balance] violations how
+  if {$violations == 0 && ![clean] && [llength [info commands route_repair_timing]] > 0} {
+    set violations [route_repair_timing]
+    write_stage 10_route_repair
+    load_parasitics
+  }
+  set skew_after [clock_skew slow]
+  lappend lines [format "balance%d_skew_ns %.3f" $round $skew_after]
+  if {$violations == 0 && $skew_after < $skew_before && [sta::worst_slack -max -corner slow] >= 0
+      && [sta::worst_slack -min -corner fast] >= 0} {
+    route_repair_keep
+  } else {
+    puts [format "leaf balance taken back: skew %.3f ns against %.3f ns before" $skew_after $skew_before]
+    route_repair_undo
+    lassign [route] violations how
+    write_stage 10_route_repair
+    load_parasitics
+    break
   }
 }
 

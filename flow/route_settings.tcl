@@ -56,6 +56,13 @@ set leaf_span 200
 set leaf_size 12
 set leaf_delay_step 0.2
 
+# Routed leaf balance (route_repair.tcl): its trigger, the band at either end
+# of the arrivals in which leaves lose or gain a delay cell, and the setup slack
+# that a move leaves the leaf's registers beyond the cell's delay.
+set balance_aim 0.45
+set balance_band 0.05
+set balance_slack 0.05
+
 # Leaf gates in front of leaves of gates (clock_tree.tcl): a sdlclkp_4 driving
 # one clkbuf_16 takes about 0.27 ns at the slow corner at the placement
 # estimate. Leaves are balanced to leaf_target, or to the latest leaf if that is
