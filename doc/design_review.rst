@@ -281,3 +281,23 @@ The changed architecture was then reviewed by a reviewer given only the
 requirements and the specification, who reported four failing cases, AR-1 to
 AR-4 above, and listed points that the specification leaves open. AR-2 led
 to the one RTL change since the freeze, in the central table banks.
+
+The open points are now settled in the specification from the RTL, in
+"Register tables", "Table load" and "Resets": the write strobes are decoded
+without a register, so a register-table write lands at the edge after the
+commit edge; the reset stop clears the commit register and holds the command
+registers and index copies, which every request loads; a register-table
+write needs all four byte strobes; the final revision's outer tail tables are
+split into the two halves; and linearizer copy 1 has no read path. Two
+weaknesses remain and are not covered by a test of their own:
+
+* The command registers and index copies keep stale values through both
+  resets and are unknown after power-up until the first access. No table
+  changes on that account because every write also needs the commit register,
+  which the four-state reset check does cover; the check does not look at the
+  index values themselves.
+* The two copies of each linearizer stand 420 to 590 um apart in the routed
+  layouts of release 1.0 (distance between the copies' median positions), so
+  the decoder's strobe lines run between them. Timing of those lines is
+  checked by sign-off like any other path, and the copies case of AR-1 reads
+  copy 1 only through lanes 8 to 15.

@@ -104,7 +104,7 @@ clock, in phase.
 For chip clock balancing, each clock pin leads into the block's own tree with
 the insertion delay below. It is taken from the clock pin to the latest
 register clock pin (SRAM clock pins included), midway between early and late
-arrival, on the extracted layouts of release 1.0. The two revisions have
+arrival, on the extracted layouts of release 1.1. The two revisions have
 different trees, so a chip that swaps revisions balances its clocks again.
 
 .. list-table::
@@ -117,24 +117,24 @@ different trees, so a chip that swaps revisions balances its clocks again.
      - Fast (ns)
    * - ``clk``
      - base
-     - 3.457
-     - 1.889
-     - 1.269
+     - 3.392
+     - 1.863
+     - 1.257
    * - ``axi_clk``
      - base
-     - 2.982
-     - 1.600
-     - 1.060
+     - 3.000
+     - 1.611
+     - 1.066
    * - ``clk``
      - final
-     - 3.495
-     - 1.912
-     - 1.277
+     - 3.356
+     - 1.853
+     - 1.250
    * - ``axi_clk``
      - final
-     - 3.172
-     - 1.712
-     - 1.129
+     - 2.996
+     - 1.618
+     - 1.073
 
 The corners are slow (ss, 1.60 V, 100 C), typical (tt, 1.80 V, 25 C) and fast
 (ff, 1.95 V, -40 C).
@@ -310,7 +310,7 @@ lower-left corner. The narrow straps lie over the macros' own supply stripes.
      - 0.87 and 2165.27
      - 137.35, 612.67, 696.25, 1171.57
 
-The currents below come from the sign-off IR-drop run of release 1.0 at
+The currents below come from the sign-off IR-drop run of release 1.1 at
 1.80 V, at the full load of the workload run, summed over the met5 segments
 that leave each edge's feed points (``scripts/feed_currents.py``). Each SRAM
 is counted at its own Liberty power with 8 mW added. The ground rail carries
@@ -327,18 +327,18 @@ carries the sum of their edge currents.
      - East edge (mA)
      - Whole slice (mA)
    * - VDD
-     - 45.1 (base), 48.4 (final)
-     - 49.0 (base), 50.5 (final)
-     - 94.1 (base), 98.9 (final)
+     - 44.7 (base), 48.2 (final)
+     - 48.8 (base), 50.4 (final)
+     - 93.5 (base), 98.6 (final)
    * - VSS
-     - 44.5 (base), 47.6 (final)
-     - 49.6 (base), 51.3 (final)
-     - 94.1 (base), 98.9 (final)
+     - 44.2 (base), 47.5 (final)
+     - 49.3 (base), 51.1 (final)
+     - 93.5 (base), 98.6 (final)
 
 Static drop is limited to 3% of the supply on each rail, from the chip's
 supply to the cells, and the drops of the chip and the slice add. The chip
 may use what the slice leaves of the 3%. The figures are the final
-revision's, the larger of the two (base 1.34% and 1.37%).
+revision's, the larger of the two (base 1.33% and 1.36%).
 
 .. list-table::
    :header-rows: 1
@@ -347,11 +347,11 @@ revision's, the larger of the two (base 1.34% and 1.37%).
      - Slice, strap ends to cells
      - Left to the chip, supply to strap ends
    * - VDD
-     - 1.35% (24.3 mV)
-     - 1.65% (29.7 mV)
+     - 1.34% (24.2 mV)
+     - 1.66% (29.8 mV)
    * - VSS
-     - 1.38% (24.9 mV)
-     - 1.62% (29.1 mV)
+     - 1.38% (24.8 mV)
+     - 1.62% (29.2 mV)
 
 Test
 ====

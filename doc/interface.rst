@@ -219,7 +219,7 @@ need it out of reset; "table" registers also need the load window.
        ``axi_rst_n``
 
 Unlisted bits read as 0 and are ignored on write. LIN words store only the
-base and slope fields.
+base and slope fields, so a read returns both without sign extension.
 
 Write strobes
 ~~~~~~~~~~~~~

@@ -278,20 +278,42 @@ The tail tables are held in two halves. The I half holds bits 15:0 of every
 entry and feeds only the I sums, and the Q half holds bits 31:16 and feeds
 only the Q sums. Each half carries its own copy of the span's tail bits from
 S1 to S3 and reads its tables into the tail sums of S4, so the halves share
-no logic and can be placed apart.
+no logic and can be placed apart. The outer tail tables of the final revision
+are split in the same way. Each half holds its 16 bits of the eight outer
+entries, and its span copy carries the outer bits as well.
 
 Each linearizer holds its segment table twice. Copy 0 serves lanes 0 to 7 and
 copy 1 lanes 8 to 15. Every write goes to both copies at the same edge, and a
-read returns copy 0. Until a segment is written, the two copies hold unrelated
-power-up values, as the four copies of a central table do.
+read returns copy 0. Copy 1 has no read-back multiplexer, so it can be checked
+only through lanes 8 to 15. Until a segment is written, the two copies hold
+unrelated power-up values, as the four copies of a central table do.
 
-The register file gives each tail half and each linearizer a load port of its
-own: a copy of the entry index, a write enable and the write data. The index
-copies are loaded with the command registers, at the edge that decides the
-access. Each unit decodes its entry write strobes and its read-back select
-from its own copy, next to its tables, so no decoded line runs between units.
-The copies are kept as separate registers because synthesis would otherwise
-merge the four decoders into one.
+The register file gives each tail half and each linearizer a copy of the entry
+index of its own. All four copies are loaded with the command registers, at
+the edge that decides the access, by every request that reaches the core
+domain, whichever register it addresses and whether or not it is committed.
+Each unit decodes its entry write strobes and its read-back select from its
+own copy, next to its tables, so no decoded line runs between units. The
+copies are kept as separate registers because synthesis would otherwise merge
+the four decoders into one. The four decoders are those of the two tail halves
+and the two linearizers. A tail half decodes the left and right tail entries
+and, in the final revision, the outer ones. A linearizer decodes each segment
+once for both of its copies.
+
+The write enables and strobes are not registers. One write enable serves both
+tail halves, and each linearizer has its own. All four units take the write
+word from the command register. In the cycle after the commit edge (see
+Table load) the write enable is decoded from the commit register and the
+command registers, and each unit decodes its strobes from its write enable and
+its index copy. Each strobe enables the clock gate of its entry, so the entry
+loads at the edge after the commit edge.
+
+During global placement each linearizer, with both copies, its decoder and
+its read-back multiplexer, is held to one box at the corner of the east column
+by its own DAC pins (EDC slice floorplan, Unit regions). The copies have no
+boxes of their own, so the placer decides where each stands within the box,
+and the decoder's strobe lines run to the clock gates of both copies. The
+index copies are registers of the register file, which is held to no box.
 
 Table load
 ----------
@@ -317,7 +339,13 @@ after its request reaches the core domain, and nothing that happens later
 completing.
 
 * A register-table write (tail, outer tail, linearizer) takes effect at the
-  edge after the commit edge.
+  edge after the commit edge. It must set all four byte strobes. The AXI
+  domain answers any other strobe (``4'b0011``, ``4'b1100`` or ``4'b0001``,
+  for example) with SLVERR and does not forward the write, so a tail or outer
+  tail write always writes both halves of its entry at the same edge. A
+  linearizer write stores bits 13:0 of the word as the base and bits 27:16 as
+  the slope, in both copies. The other bits are not stored and read as 0, so
+  a read returns the two fields without sign extension.
 * A central-table write goes to port 0 of all four copies: the port 0 control
   registers take it at the edge after commit, and the macros write it at the
   edge after that. The byte strobes of the write become the macro's write mask.
@@ -397,14 +425,47 @@ The storage of every table (SRAM contents, tail and linearizer registers) has
 no reset and keeps its contents through either reset.
 
 Registers that control a table write (the request and completion toggles, the
-commit register, the port 0 controls, the table write strobes, the units'
-index copies and the load window flags) have no asynchronous reset, so no
-reset edge can reach a write that is under way or split a write between the
-four copies. The core domain stops them through its *reset stop*, a two-flop
-synchronous copy of its own reset, and the AXI domain through its reset
-synchronizer's output. While both domains are stopped and no access is in
-flight, the request and completion toggles are cleared to 0, which also gives
-them a known value after power-up.
+commit register, the command registers, the port 0 controls, the units' index
+copies and the load window flags) have no asynchronous reset, so no reset edge
+can reach a write that is under way or split a write between the four copies.
+The table write enables and strobes are decoded from these registers and hold
+no state of their own. The core domain stops them through its *reset stop*, a
+two-flop synchronous copy of its own reset, and the AXI domain through a
+two-flop copy of its reset synchronizer's output. While both domains are stopped and no access is
+in flight, the request and completion toggles are cleared to 0, which also
+gives them a known value after power-up.
+
+The reset stop asserts at the second ``clk`` edge after ``rst_n`` falls and
+releases at the second edge after the core reset synchronizer releases (the
+fourth after ``rst_n`` rises). At each edge while it is asserted, the
+core-domain registers above behave as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Under the reset stop
+   * - commit register
+     - Cleared to 0 at the first edge after the stop asserts, and then held
+       at 0. An access committed up to the edge at which the stop asserts
+       still completes.
+   * - port 0 chip selects and write enable
+     - Set to deselected and reading, once a committed access has left
+       port 0.
+   * - load window flags
+     - Filled with squelched slots, one at each edge, so the window is open
+       from the eighth edge after the stop asserts.
+   * - command registers and index copies
+     - Held. They load only when a request reaches the core domain, which
+       can also happen during the stop (the request is then rejected).
+   * - port 0 address, write data and mask
+     - Held. They load only when a live slot or a committed central-table
+       access enters port 0.
+
+The held registers keep their last values through either reset, and after
+power-up they are unknown until the first access or slot loads
+them. No table changes on that account, because every write needs the commit
+register.
 
 Core reset alone (``rst_n``)
   The live flags, the DAC code register and IDLE are cleared at once, so
@@ -495,7 +556,8 @@ an enable: the data registers of each stage by the live flag of the slot
 entering it, the table registers by their write strobe, and the register file
 by its transaction state. Each adder tree has separate gates for its I fields
 (north band) and its Q fields (south band), and each unit's copy of the
-table-load index has its own gate beside that unit. At least 90% of the
+table-load index has its own gate. The index copies are registers of the
+register file, so their gates are placed with them, not beside the units. At least 90% of the
 flip-flops sit behind a gate. The SRAM clock pins are ungated and balanced
 with the capture registers. The ``axi_clk`` tree is balanced to the insertion
 delay of the ``clk`` tree.
@@ -529,30 +591,49 @@ The ``clk`` tree is built in these steps:
   (behind its leaf gate, where it has one) whose registers are reached before
   the leaf target.
 
-The budget at the slow corner, from the cell and wire delays of the routed
-layouts in pass 28 of the record "Clock insertion delay in the frozen core":
+After routing, the repair on the routed wires balances the leaves once more
+on the extracted arrivals while the skew lies over 0.45 ns. A leaf among the
+latest loses the delay cell next to it and a leaf among the earliest gains
+one, where the other end of the leaf stays inside the arrivals and its
+registers keep their setup slack.
+
+The budget at the slow corner, from the cell and wire delays of the latest
+register's clock path on the routed layouts of release 1.1 (pass 32 of the
+record "Clock insertion delay in the frozen core"; base 3.393 ns, final 3.357
+ns):
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
+     - Measured (ns)
      - Budget (ns)
    * - pin to tap output (six ``clkinv_16``)
-     - 2.10
-   * - tap output to gate input (leaf buffer and delay cells)
-     - 0.60
+     - 2.21 to 2.22
+     - 2.25
+   * - tap output to leaf input (tap net, leaf gate or delay cells)
+     - 0.44
+     - 0.45
+   * - leaf buffer
+     - 0.28 to 0.30
+     - 0.30
    * - gate
+     - 0.42 to 0.43
      - 0.45
    * - gate to register
-     - 0.05
-   * - reserve for the repair on the routed wires
-     - 0.30
+     - 0.00
+     - 0.02
+   * - reserve
+     -
+     - 0.03
    * - total
+     - 3.36 to 3.39
      - 3.50
 
-The reserve covers what the repair on the routed wires changes on the tree,
-where it grows or copies a leaf or a gate whose registers see too much slew,
-and the spread of routed wires against the estimate.
+The leaf gates use the part of the second stage that delay cells would
+otherwise fill, so they add nothing to the budget. The reserve is small
+because the repair's growths and copies now happen before the routed leaf
+balance, which evens them out.
 
 Squelched idle standard-cell power, with the clock running, must stay within
 15% of the power at full load. The workload run of the testbench gives both

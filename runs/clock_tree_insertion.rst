@@ -897,18 +897,258 @@ or a slack row at the slow corner, on either revision. The lock check passed
 on the same files in the working checkout; in the clean clone sign-off found
 no lock to compare and marked it not applicable.
 
+Pass 31: leaf gates
+-------------------
+
+The idle power breakdown of the release 1.0 base (typical corner, idle window
+of the workload run, 14.51 mW of standard-cell power in all) put 6.80 mW in
+the 241 ``clkbuf_16`` leaves and their nets, 3.59 mW in the 1,645 clock gates'
+clock pins, 2.10 mW in the trunk inverters and tap nets and 1.63 mW in the
+433 delay cells. Only the first three can stop, and only if something in
+front of the gates does. The enables leave room for that: the worst setup
+slack at a clock gate's enable pin was +2.65 ns (base) and +2.17 ns (final)
+on the routed release layouts, so an OR of a few enables in front of a gate
+reached about 0.6 ns earlier still meets setup.
+
+A clock gate in front of a leaf, enabled by the OR of its gates' enables,
+costs its own delay, about 0.27 ns at the slow corner when it drives one
+``clkbuf_16``. It is free where the leaf would have got that much in delay
+cells anyway, so the balance decides where a leaf gate goes. On the release
+placements the leaf means spread by only 0.1 to 0.3 ns below the latest one,
+and few leaves had room. Two changes made room without a later tree:
+
+* Taps with more than 10 leaves get copies beside them, each driving its own
+  group of leaves. The latest leaf's mean came down from 2.79 to 2.76 ns at
+  the estimate on both revisions.
+* Leaves are balanced to a target of 2.88 ns instead of to the latest leaf,
+  which gives about 100 leaves of each revision room for a gate, with the
+  latest register at the estimate where it was before (3.012 ns base, 3.007
+  ns final, against 3.027 and 3.070 ns).
+
+A leaf gate that leaves its leaf past the target at the estimate is taken out
+again. Read capture gates keep their leaves open, since test mode holds their
+enable at 0 in shift and sign-off would then untime their registers (see the
+pending list).
+
+Variants on the release 1.0 placements, stages 6 to 11 on 3 threads, the own
+clock and idle power checks on each (base / final):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Leaf gates
+     - ``clk`` insertion / skew (ns)
+     - Idle / full load
+   * - release 1.0 (pass 30)
+     - none
+     - 3.457 / 0.479, 3.495 / 0.510
+     - 19.2%, 17.7%
+   * - every leaf of gates a ``sdlclkp_4`` (groups of 8 within 150 um)
+     - 302 / not run
+     - 3.656 / 0.979 (134 slow leaves repaired), not run
+     - not run
+   * - gates in front where the gap to the latest leaf is 0.2 ns
+     - 45 / 48
+     - 3.437 / 0.524, 3.500 / 0.594
+     - 17.0%, 15.4%
+   * - the same, tap copies at their groups (14 leaves), gap 0.3 ns
+     - 102 / 21
+     - 3.488 / 0.502, 3.428 / 0.494
+     - 13.6%, 17.0%
+   * - tap copies at their groups (18 leaves), target 2.92 ns
+     - 84 / 100
+     - 3.444 / 0.553, 3.552 / 0.703
+     - 15.0%, not run
+   * - tap copies at their groups (10 and 12 leaves), target 2.92 ns
+     - 119 and 113 / 80 and 96
+     - 3.570 / 0.627 and 3.503 / 0.555, 3.526 / 0.608 and 3.609 / 0.664
+     - 13.0% (12 leaves), 13.9% (10 leaves)
+   * - gates also in place of leaf buffers, split to 4 or 6 loads
+     - 158 and 154 / 157 and 152
+     - 3.830 / 1.042 and 3.858 / 0.969, not run
+     - not run
+   * - tap copies beside the tap (8 leaves), target 2.88 ns
+     - 67 / 64
+     - 3.366 / 0.430, 3.401 / 0.534
+     - 16.3%, 15.0%
+   * - **tap copies beside the tap (10 leaves), target 2.88 ns**
+     - **100 / 101**
+     - **3.449 / 0.503, 3.425 / 0.550**
+     - **14.0%, 13.1%**
+
+Gates whose clock pin hangs on a long tap net see the tap net's slow edge
+(the release 1.0 tap nets reached their leaves with up to 0.42 ns of slew at
+typical, harmless at a buffer's input), and the repair on the routed wires
+then copies tap drivers, which unbalances the tree: the final revision with
+tap copies at their groups of 18 leaves had 17 tap nets repaired. Copies beside the tap keep the tap nets
+short enough; copies at their groups lengthen the branch in front of them.
+Gates in place of leaf buffers see the same edges and drive their loads
+slower than a ``clkbuf_16``.
+
+The kept variant went into ``make signoff`` from a clean clone on commit
+579b030 ("Gate the leaves of the clk tree where the balance leaves room ...").
+The base revision ended in SIGNOFF PASS (28 checks, ``equiv`` and ``rtl``
+proving the leaf gates as enables, gate-level simulation passing), with
+``clk`` at 3.449 / 0.503 ns and 13.97% idle. The final revision failed
+sign-off's electrical check, and every own check passed (13.10% idle)::
+
+   FAIL  electrical   22 of 28 items passed
+     fail slew/func/ss_100C_1v60: 2 pins over; worst load_slew34307/A 1.375 ns (at most 0.75), load_slew34306/X 1.261 ns (at most 0.75)
+
+The buffer pair is part of the scan enable tree; a routed detour gave the net
+between them 0.39 pF. The repair on the routed wires judged slew with scan
+enable and test mode held by case analysis, so it never saw the net.
+
+On placement seeds 2 to 4 (the netlists before the RTL change of case AR-2)
+the same structure gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Base insertion / skew (ns), idle
+     - Final insertion / skew (ns), idle
+   * - 2
+     - 3.468 / 0.626 (fails), 13.1%
+     - 3.395 / 0.447, 14.5%
+   * - 3
+     - 3.486 / 0.679 (fails), 13.3%
+     - 3.374 / 0.444, 13.4%
+   * - 4
+     - 3.461 / 0.559, 14.6%
+     - 3.376 / 0.588, 14.9%
+
+On seed 3 the latest registers sat behind a leaf with three delay cells in
+front and the earliest behind one with one: the routed tap outputs lay 0.15 ns
+apart where the estimate had them together, and each delay cell took 0.17 to
+0.26 ns routed against the 0.2 ns of the estimate.
+
+Pass 32: routed leaf balance and release 1.1
+---------------------------------------------
+
+Two changes to the repair on the routed wires (commit 2f56159):
+
+* Slew and load are judged with scan enable and test mode free, and a round
+  of design-rule repair with the case lifted runs where one is left. The
+  final revision's scan enable net above was buffered in that round.
+* Where the skew lies over 0.45 ns, the leaves are balanced again on the
+  extracted arrivals. A leaf whose latest register lies within 0.05 ns of the
+  latest of all loses the delay cell next to it, and one whose earliest
+  register lies within 0.05 ns of the earliest of all gains one, if the other
+  end of the leaf stays inside the arrivals and its registers keep 0.05 ns of
+  setup beyond the cell's delay. Each round is a trial kept only where the
+  skew falls and timing stays met, up to two rounds.
+
+Stages 10 and 11 again on the detailed routes of pass 31 and the seeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Cells out / in
+     - ``clk`` insertion / skew before (ns)
+     - After (ns)
+   * - pass 31 base
+     - 8 / 9
+     - 3.449 / 0.503
+     - 3.393 / 0.393
+   * - pass 31 final
+     - 6 / 4, then a second round
+     - 3.425 / 0.551
+     - 3.357 / 0.474
+   * - seed 2 base
+     - 1 / 16, 4 / 14
+     - 3.468 / 0.626
+     - 3.313 / 0.368
+   * - seed 3 base
+     - 2 / 2, 10 / 21
+     - 3.486 / 0.679
+     - 3.376 / 0.458
+   * - seed 4 base
+     - 2 / 8, 8 / 14
+     - 3.461 / 0.559
+     - 3.401 / 0.416
+   * - seed 4 final
+     - 5 / 10, 9 / 25
+     - 3.376 / 0.588
+     - 3.306 / 0.440
+
+Seeds 2 and 3 of the final revision (0.447 and 0.444 ns) lie under the 0.45
+ns trigger and keep their figures. The seeds' idle power was measured only
+before the routed balance (table above), which moves a few delay cells.
+
+Without the setup condition the pass 31 final revision lost a delay cell in
+front of registers whose inputs had +0.011 ns of setup, which fell to -0.125
+ns; with it that move is skipped.
+
+``make signoff`` from a clean clone with an empty ``build/`` on commit
+2f56159 is release 1.1. All 32 steps passed (``runs/signoff_release_1_1.txt``
+holds the excerpts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Base
+     - Final
+   * - sign-off
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+   * - setup / hold (sign-off, every mode and corner)
+     - +0.450 / +0.108 ns
+     - +0.156 / +0.121 ns
+   * - ``clk`` insertion / skew, slow corner
+     - 3.392 / 0.393 ns
+     - 3.356 / 0.474 ns
+   * - ``axi_clk`` insertion / skew, slow corner
+     - 3.000 / 0.128 ns
+     - 2.996 / 0.047 ns
+   * - gate copies, tap copies, leaf gates (OR cells)
+     - 1,340, 15, 100 (271)
+     - 1,418, 15, 101 (315)
+   * - routed leaf balance, delay cells out / in
+     - 8 / 9
+     - 6 / 4, then 9 / 0
+   * - idle power against full load (own check)
+     - 13.98% (10.38 of 74.27 mW)
+     - 13.07% (10.80 of 82.65 mW)
+   * - power (sign-off)
+     - 168.3 mW
+     - 177.4 mW
+   * - IR drop VDD / VSS
+     - 1.33% / 1.36%
+     - 1.34% / 1.38%
+   * - utilization, routed
+     - 42.9%
+     - 47.4%
+
+Sign-off's clock-pin slew at typical read 141.89 ps on the final revision
+(limit 150 ps, register clock pins only); the flow's own reading, which also
+counts the clock pins of the gates, read 0.149 ns at a leaf gate that hangs on
+a tap net copied by the repair. In shift mode sign-off 1.6d again gave none of
+the 512 read capture registers a clock or a slack row, on either revision and
+at either corner, so that item stays in the pending list. The lock check
+passed on the same files in the working checkout; in the clean clone
+sign-off found no lock to compare and marked it not applicable.
+
+The earlier passes' figures come from commits before these changes; every
+figure of release 1.1 above comes from this run.
+
 Not done
 --------
 
-The items below predate pass 28.
-
-* A hand-built tree balanced by delay cells; by the reckoning of pass 12 it
-  would still lie near the target before routing. Since pass 16 the repair on
-  the routed wires adds no stage to a tree where growing or copying a leaf's
-  driver mends its slew.
-* More placement seeds than the four of pass 21, and a repair on the routed
-  wires that keeps the skew within 0.6 ns on every seed.
-* Balancing the SRAM clock pins again on the routed wires (their delay cells
-  are set on the estimate before routing).
+* No placement seed of the release netlists; seeds 2 to 4 are placements of
+  the netlists before the RTL change of case AR-2, and their idle power was
+  read before the routed leaf balance.
+* A designed trunk for ``axi_clk``. The builder's tree for its 101 registers,
+  with 10 to 12 delay cells at its root, meets the targets (3.000 / 0.128 ns
+  and 2.996 / 0.047 ns); a trunk was not built.
+* Leaf gates on the other 86 and 87 leaves of gates, whose gates are reached
+  too late for a gate's delay in front, and on the leaves of the read capture
+  gates.
+* The routed leaf balance moves whole delay cells only (0.17 to 0.26 ns
+  routed), and balances the SRAM clock pins no further than the trim of late
+  pins.
 * Routes of the other limits of pass 21 (0.27, 0.35, 0.4 and 0.5 ns); only
   0.3 ns was routed.

@@ -597,6 +597,44 @@ estimate.
      - 3,234 placed, 4,274 behind the tree (0)
      - 0 (router and sign-off)
      - 641,313 (47.4%)
+   * - clock_tree_insertion, pass 31, base (leaf gates, make signoff on a
+       clean clone of commit 579b030)
+     - SIGNOFF PASS; every own check passes, idle power 13.97%; clk 3.449 /
+       0.503 ns
+     - +0.292
+     - 0.000
+     - +0.117 (ff)
+     - 1,084 placed, 1,923 behind the tree (0)
+     - 0 (router and sign-off)
+     - 579,382 (42.9%)
+   * - clock_tree_insertion, pass 31, final (the same)
+     - SIGNOFF FAIL on electrical (a scan enable buffer at 1.375 ns of slew);
+       own checks pass, idle power 13.10%; clk 3.425 / 0.551 ns
+     - +0.011 (sign-off +0.156)
+     - 0.000
+     - +0.132 (ff; sign-off +0.124)
+     - 3,234 placed, 4,071 behind the tree (0)
+     - 0 (router and sign-off)
+     - 640,170 (47.4%)
+   * - clock_tree_insertion, pass 32, base (release 1.1, routed leaf balance,
+       make signoff on a clean clone of commit 2f56159)
+     - SIGNOFF PASS; every own check passes, idle power 13.98%; clk 3.392 /
+       0.393 ns
+     - +0.298 (sign-off +0.450)
+     - 0.000
+     - +0.115 (ff; sign-off +0.108)
+     - 1,084 placed, 1,923 behind the tree (0)
+     - 0 (router and sign-off)
+     - 579,421 (42.9%)
+   * - clock_tree_insertion, pass 32, final (the same)
+     - SIGNOFF PASS; every own check passes, idle power 13.07%; clk 3.356 /
+       0.474 ns
+     - +0.011 (sign-off +0.156)
+     - 0.000
+     - +0.122 (ff; sign-off +0.121)
+     - 3,234 placed, 4,071 behind the tree (0)
+     - 0 (router and sign-off)
+     - 640,161 (47.4%)
 
 The records are "Synthesis size and the choice of NSEG", "Placement at
 NSEG = 16", "Congestion fallback for the register tables", "Readback chain
