@@ -557,8 +557,8 @@ entering it, the table registers by their write strobe, and the register file
 by its transaction state. Each adder tree has separate gates for its I fields
 (north band) and its Q fields (south band), and each unit's copy of the
 table-load index has its own gate. The index copies are registers of the
-register file, so their gates are placed with them, not beside the units. At least 90% of the
-flip-flops sit behind a gate. The SRAM clock pins are ungated and balanced
+register file, so their gates are placed with them, not beside the units. At
+least 90% of the flip-flops sit behind a gate. The SRAM clock pins are ungated and balanced
 with the capture registers. The ``axi_clk`` tree is balanced to the insertion
 delay of the ``clk`` tree.
 
@@ -599,7 +599,7 @@ registers keep their setup slack.
 
 The budget at the slow corner, from the cell and wire delays of the latest
 register's clock path on the routed layouts of release 1.1 (pass 32 of the
-record "Clock insertion delay in the frozen core"; base 3.393 ns, final 3.357
+record "Clock insertion delay in the frozen core"; base 3.392 ns, final 3.356
 ns):
 
 .. list-table::
