@@ -137,7 +137,7 @@ SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_CORES ?= 12
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 
-.PHONY: signoff signoff-run signoff-sources final-floorplan final-scan-sim final-xcheck final-gating-share routed-picture
+.PHONY: signoff signoff-run signoff-sources final-floorplan final-scan-sim final-xcheck final-gating-share final-reset-crossings routed-picture
 
 signoff:
 	scripts/signoff.sh
@@ -173,3 +173,6 @@ final-xcheck: $(ROUTE_FINAL)
 
 final-gating-share: $(ROUTE_FINAL)
 	$(MAKE) gating-share CHECK_NETLIST=$(FINAL_NETLIST) GATING_DIR=$(BUILD)/final-gating-share
+
+final-reset-crossings: $(ROUTE_FINAL)
+	$(MAKE) reset-crossings CHECK_NETLIST=$(FINAL_NETLIST) RESET_CROSSINGS_DIR=$(BUILD)/final-reset-crossings

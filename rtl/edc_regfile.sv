@@ -488,13 +488,17 @@ module edc_regfile
   end
 
   // IDLE
+  // The AXI domain reads these registers directly, with timed paths on the
+  // related clocks, so they change only at clk edges: the reset stop loads
+  // the reset value synchronously, and the core reset never clears them
+  // asynchronously. A write committed before the stop asserts is loaded and
+  // then replaced by the reset value at the next edge.
   logic idle_write;
   logic idle_enable;
   logic idle_gclk;
 
-  // Reset opens the gate, as for the AXI read data
   assign idle_write = commit_write & cmd_idle;
-  assign idle_enable = idle_write | core_in_reset;
+  assign idle_enable = idle_write | core_stop;
 
   edc_clock_gate u_gate_idle (
     .clk         (clk),
@@ -503,8 +507,8 @@ module edc_regfile
     .gclk        (idle_gclk)
   );
 
-  always_ff @(posedge idle_gclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge idle_gclk) begin
+    if (core_stop) begin
       idle_i <= IDLE_RESET;
       idle_q <= IDLE_RESET;
     end else begin

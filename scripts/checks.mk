@@ -3,7 +3,7 @@
 # all on the placed netlist with scan. Each check runs on every call and stops
 # make when it fails. CHECK_NETLIST and CHECK_REPORT take another netlist or
 # chain report, with the *_DIR variables pointing the results elsewhere.
-.PHONY: checks scan-sim xcheck gating-share
+.PHONY: checks scan-sim xcheck gating-share reset-crossings
 
 CHECK_NETLIST ?= $(PLACED_NETLIST)
 CHECK_REPORT ?= $(LAYOUT_DIR)/reports/scan_chains.rpt
@@ -11,6 +11,7 @@ SCAN_SIM_DIR ?= $(BUILD)/scan-sim
 XCHECK_DIR ?= $(BUILD)/xcheck
 GATING_DIR ?= $(BUILD)/gating-share
 GATING_MINIMUM ?= 90
+RESET_CROSSINGS_DIR ?= $(BUILD)/reset-crossings
 SCAN_SIM_TIMEOUT ?= 600
 XCHECK_TIMEOUT ?= 300
 
@@ -25,7 +26,7 @@ define check_run
 	@$(CHECK_ENV) $(2) > $(1)/result.log 2>&1; status=$$?; cat $(1)/result.log; exit $$status
 endef
 
-checks: scan-sim xcheck gating-share
+checks: scan-sim xcheck gating-share reset-crossings
 
 scan-sim: $(CHECK_NETLIST)
 	$(call check_run,$(SCAN_SIM_DIR),python3 -B scripts/scan_sim.py --netlist $(CHECK_NETLIST) \
@@ -39,6 +40,14 @@ xcheck: $(CHECK_NETLIST)
 gating-share: $(CHECK_NETLIST)
 	$(call check_run,$(GATING_DIR),python3 -B scripts/gating_share.py --netlist $(CHECK_NETLIST) \
 	  --liberty $(SLOW_LIB) --liberty $(SRAM_LIB) --minimum $(GATING_MINIMUM) --report $(GATING_DIR)/gates.txt)
+
+# Registers cleared by one domain's reset whose output a clock of the other
+# domain captures through logic alone; only the core reset's synchronizer on
+# axi_clk may do so.
+reset-crossings: $(CHECK_NETLIST)
+	$(call check_run,$(RESET_CROSSINGS_DIR),python3 -B scripts/reset_crossings.py --netlist $(CHECK_NETLIST) \
+	  --liberty $(SLOW_LIB) --liberty $(SRAM_LIB) --reset rst_n=clk --reset axi_rst_n=axi_clk \
+	  --synchronizer 'u_regfile.u_sync_core_reset.stage1*' --report $(RESET_CROSSINGS_DIR)/crossings.txt)
 
 # CHECKS OF THE ROUTED LAYOUT
 # The routed DEF is named directly, since the layout rules are included later.

@@ -6,7 +6,7 @@ mkdir -p build/ci
 
 # STEPS
 # Each revision runs its steps in order; the two revisions run side by side.
-steps="bench synth eq-synth layout eq-place early scan-sim xcheck gating-share"
+steps="bench synth eq-synth layout eq-place early scan-sim xcheck gating-share reset-crossings"
 
 run_revision() {
   variant=$1

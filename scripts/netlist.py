@@ -16,6 +16,9 @@ class Cell:
         self.latch = False
         self.gate_clock = None   # clock input of an integrated clock gate
         self.gate_output = None
+        self.flop_clear = None   # clear and preset functions of a flip-flop, if any
+        self.flop_preset = None
+        self.clock_pins = set()  # pins marked as clocks (flip-flops and macros)
 
     def follower(self):
         """Input and inversion of a buffer or inverter, else None."""
@@ -77,8 +80,14 @@ def read_liberty(path, cells=None):
                     cell.gate_clock = pin
                 elif key == "clock_gate_out_pin" and value == "true":
                     cell.gate_output = pin
+                elif key == "clock" and value == "true":
+                    cell.clock_pins.add(pin)
             elif depth == 3 and stack[2][0] == "ff" and key == "clocked_on":
                 cell.flop_clock = value.replace(" ", "")
+            elif depth == 3 and stack[2][0] == "ff" and key == "clear":
+                cell.flop_clear = value.replace(" ", "")
+            elif depth == 3 and stack[2][0] == "ff" and key == "preset":
+                cell.flop_preset = value.replace(" ", "")
     if stack:
         raise NetlistError(f"{path}: file ends inside group {stack[-1][0]}")
     if not cells:

@@ -11,7 +11,7 @@ rm -f build/signoff-logs/*.results
 # A placement that still overflows is routed all the same, so that every later
 # check sees the result; the overflow stands among the routing targets.
 layout_steps="signoff-sources layout gds views route-check handoff"
-check_steps="final-floorplan final-scan-sim final-xcheck final-gating-share clock-check shift-capture idle-power routed-picture"
+check_steps="final-floorplan final-scan-sim final-xcheck final-gating-share final-reset-crossings clock-check shift-capture idle-power routed-picture"
 
 step() {
   variant=$1
