@@ -53,20 +53,21 @@ reset-crossings: $(CHECK_NETLIST)
 # The routed DEF is named directly, since the layout rules are included later.
 # Clock insertion delay and skew of both trees at every corner and mode, and
 # squelched idle against full-load standard-cell power with SRAM selection
-# while squelched, on the extracted parasitics.
+# while squelched, on the extracted parasitics, at the targets' corner (ss,
+# 1.60 V, 100 C: slow cell views and slow extraction; the SRAM has a typical
+# view only).
 .PHONY: clock-check idle-power shift-capture same-outline
 
 CLOCK_CHECK_DIR ?= $(BUILD)/clock-check
 IDLE_POWER_DIR ?= $(BUILD)/idle-power
 IDLE_POWER_LIMIT ?= 15
-TYPICAL_LIB := $(PDK_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 clock-check: $(LAYOUT_DIR)/final.def $(SRAM_LIB_LAYOUT)
 	$(call check_run,$(CLOCK_CHECK_DIR),LAYOUT_DIR=$(LAYOUT_DIR) scripts/clock_check.sh $(CLOCK_CHECK_DIR)/clock_check.txt)
 
 idle-power: $(LAYOUT_DIR)/final.def $(SRAM_LIB_LAYOUT)
 	$(call check_run,$(IDLE_POWER_DIR),python3 -B scripts/idle_power.py --netlist $(LAYOUT_DIR)/final.v \
-	  --spef $(LAYOUT_DIR)/final_typical.spef --sdc $(FUNC_SDC) --liberty $(TYPICAL_LIB) \
+	  --spef $(LAYOUT_DIR)/final_slow.spef --sdc $(FUNC_SDC) --liberty $(SLOW_LIB) \
 	  --macro-liberty $(SRAM_LIB_LAYOUT) --models $(SRAM_MODEL) --kit $(KIT_VERILOG) \
 	  $(if $(filter final,$(VARIANT)),--define EDC_FINAL) --simulator $(GATE_SIM) --threads 4 \
 	  --limit $(IDLE_POWER_LIMIT) --out $(IDLE_POWER_DIR))

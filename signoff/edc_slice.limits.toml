@@ -50,6 +50,8 @@ input_ns = [0.0, 11.0]
 output_ns = [0.0, 11.0]
 
 [power]
+# power and static IR drop at the targets' corner (ss, 1.60 V, 100 C)
+corner = "ss_100C_1v60"
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 8.0
 
 [routing]
