@@ -191,12 +191,14 @@ relation to the clocks.
      - 3 ``axi_clk`` cycles (6 ``clk`` cycles)
 
 Both clocks must run while either reset is asserted. Either reset may be
-asserted alone, and the table contents survive both.
+asserted alone, and the table contents survive both. At power-up the resets
+may come in either order. Four-state simulation shows the request and
+completion toggles known only after both resets have been asserted together.
 
 A core reset alone has these effects:
 
 * ``dac_code`` shows the idle code ``6'h20`` on every lane at once, and IDLE
-  returns to its reset value.
+  returns to its reset value within three ``clk`` edges.
 * No span is accepted until the core domain has left reset.
 * An access that needs the core domain ends with SLVERR. STATUS bit 2 reads 1
   until the AXI domain sees the core domain out of reset. A table write that

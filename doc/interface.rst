@@ -205,7 +205,10 @@ need it out of reset; "table" registers also need the load window.
      - STATUS
      - RO
      -
-     - [0] squelch flag of S0, [1] load window open, [2] core domain in reset
+     - [0] 1 when S0 holds a squelched slot (also under the reset stop), [1]
+       load window open, [2] core domain in reset as the AXI domain sees it;
+       bits 1:0 are as they stand after the first ``clk`` edge after the
+       handshake edge
    * - 0xF08
      - IDLE
      - RW

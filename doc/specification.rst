@@ -328,7 +328,8 @@ that is written in the window.
 A table access is *committed* at a core edge at which
 
 * the load window is open before the edge, and stays open after it, that is,
-  the span register takes a squelched slot (or none, in reset) at that edge,
+  the span register takes a squelched slot (or none, under the reset stop) at
+  that edge,
 * the core domain is not in reset, as seen by its own reset stop (see Resets).
 
 A committed write changes the table; an access that reaches the core domain
@@ -358,7 +359,8 @@ after a commit edge, and a slot that enters S0 after the commit edge reaches
 port 0 (S1 to S2) and the register tables (S4, S6) only later, a running
 datapath and a table access never meet on a resource.
 
-An IDLE write needs the core domain but not the load window.
+An IDLE write needs the core domain but not the load window. It takes effect
+at the edge after its commit edge, as a register-table write does.
 
 Clocks
 ------
@@ -431,9 +433,16 @@ can reach a write that is under way or split a write between the four copies.
 The table write enables and strobes are decoded from these registers and hold
 no state of their own. The core domain stops them through its *reset stop*, a
 two-flop synchronous copy of its own reset, and the AXI domain through a
-two-flop copy of its reset synchronizer's output. While both domains are stopped and no access is
-in flight, the request and completion toggles are cleared to 0, which also
-gives them a known value after power-up.
+two-flop copy of its reset synchronizer's output. While both domains are
+stopped and no access is in flight, the request and completion toggles are
+cleared to 0, which also gives them a known value after power-up.
+
+IDLE, which the AXI domain reads directly, has no asynchronous reset either:
+the reset stop loads its reset value at ``clk`` edges. Its outputs reach the
+AXI read data register on timed paths of the related clocks, so a read of
+IDLE returns a value that IDLE holds, never a mix of two. No other register
+cleared by one domain's reset is captured by the other domain's clock, except
+through the core reset's synchronizer on ``axi_clk``.
 
 The reset stop asserts at the second ``clk`` edge after ``rst_n`` falls and
 releases at the second edge after the core reset synchronizer releases (the
@@ -461,6 +470,9 @@ core-domain registers above behave as follows.
    * - port 0 address, write data and mask
      - Held. They load only when a live slot or a committed central-table
        access enters port 0.
+   * - IDLE
+     - Loaded with its reset value, 0x2020, at every edge from the first edge
+       after the stop asserts.
 
 The held registers keep their last values through either reset, and after
 power-up they are unknown until the first access or slot loads
@@ -468,24 +480,36 @@ them. No table changes on that account, because every write needs the commit
 register.
 
 Core reset alone (``rst_n``)
-  The live flags, the DAC code register and IDLE are cleared at once, so
-  ``dac_code`` shows the reset idle code (``6'h20`` on every lane). No span is
-  accepted while the reset or its stop is asserted: such slots are neither
-  live nor unsquelched. Any access that needs the core domain and reaches it
+  The live flags and the DAC code register are cleared at once, so
+  ``dac_code`` shows the reset idle code (``6'h20`` on every lane), and IDLE
+  takes its reset value at the first edge after the stop asserts. No span is
+  accepted while the reset or its stop is asserted: such slots are not live,
+  and from the first edge after the stop asserts they are not unsquelched
+  either. The first span accepted is the one taken at the fifth ``clk`` edge
+  after ``rst_n`` rises. Any access that needs the core domain and reaches it
   during the reset stop is rejected with SLVERR; the AXI domain also answers
   such accesses with SLVERR without forwarding them once it sees the core
-  reset through its synchronizer. A write committed before the stop completes
-  with OKAY. AXI-domain registers stay accessible.
+  reset through its synchronizer. The AXI domain sees the core reset through
+  a two-flop synchronizer on ``axi_clk`` from the core reset synchronizer's
+  output, and STATUS[2] is that synchronizer's output. A write committed
+  before the stop completes with OKAY. An IDLE write committed after
+  ``rst_n`` falls and before the stop asserts completes with OKAY, and IDLE
+  holds its reset value from the first edge after the stop asserts; a write
+  committed at the edge before the stop asserts shows in IDLE for one ``clk``
+  cycle before that. AXI-domain registers stay accessible.
 
 AXI reset alone (``axi_rst_n``)
   The AXI4-Lite interface drops every ready and valid signal and accepts
   nothing. An access in flight is discarded without a response: if the core
   domain has already committed it, the table holds the new value, otherwise
   the old one. CONTROL returns to 0. The core domain keeps transmitting, and
-  IDLE keeps its value. A request leaves the AXI domain two ``axi_clk``
-  cycles after its payload is registered, and only if the synchronized AXI
-  reset has not been seen by then, because a reset that asserts at the edge
-  that loads the payload can leave it partly loaded.
+  IDLE keeps its value. The payload is registered at the handshake edge. An
+  AXI reset asserted before the next ``axi_clk`` edge drops the request, and a
+  later one does not (one asserted within the setup window of that edge may
+  fall either way). A request reaches the core domain at the third
+  ``axi_clk`` edge after its handshake edge and is decided at the seventh
+  ``clk`` edge after it. The request waits because a reset that asserts at
+  the edge that loads the payload can leave it partly loaded.
 
 Both resets
   Each domain behaves as above.
