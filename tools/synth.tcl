@@ -9,11 +9,13 @@ read_lef -tech $::env(TECH_LEF)
 
 # Probe, low-power and delay cells are barred as in the kit's flow. Scan and enable
 # flip-flops are left to scan insertion, which swaps plain ones for their scan twins.
+# and2_0 is barred as in the layout, since it breaks npc.2 against some neighbours.
 set_dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*
   sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
+  sky130_fd_sc_hd__and2_0
 }
 
 # REGISTERS
