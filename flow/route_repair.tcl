@@ -565,7 +565,12 @@ proc late_port_registers {} {
 # if its latest then stays before the latest of all. Either move must leave the
 # paths into (or out of) the leaf's registers balance_slack of setup beyond the
 # cell's delay: on the final revision of pass 31 a move without that check took
-# setup from +0.011 to -0.125 ns. Returns the cells taken out and put in.
+# setup from +0.011 to -0.125 ns. While the latest register lies past
+# insertion_aim, a leaf among the latest that has a leaf gate and no delay cell
+# loses its gate instead (with a delay cell put in where the leaf would
+# otherwise come before the earliest of all), under the same conditions: on the
+# final revision with the leaf target at 2.92 ns, a gated leaf of the north-west
+# tap reached its registers at 3.507 ns. Returns the cells taken out and put in.
 proc leaf_registers {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -612,6 +617,41 @@ proc register_slack {names side} {
   return $worst
 }
 
+# Takes the leaf gate in front of leaf_inst out, with its OR cells, and hangs
+# the leaf on the tap net again.
+proc remove_leaf_gate {leaf_inst gate} {
+  set tap_net [[$gate findITerm CLK] getNet]
+  set prefix [$gate getName]
+  set cells [list $gate]
+  foreach inst [$::block getInsts] {
+    if {[string match ${prefix}_enable_or* [$inst getName]] || [string match ${prefix}_test_or* [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  set input [$leaf_inst findITerm A]
+  $input disconnect
+  $input connect $tap_net
+  set nets {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  return [expr {[llength $cells] - 1}]
+}
+
+proc clock_latest {corner} {
+  return [tcl::mathfunc::max {*}[dict values [dict get [clock_arrivals $corner] clk]]]
+}
+
 proc balance_clock_leaves {} {
   set arrivals {}
   dict for {pin time} [dict get [clock_arrivals slow] clk] {
@@ -645,7 +685,26 @@ proc balance_clock_leaves {} {
     set input [$inst findITerm A]
     set driver [[$input getNet] getFirstOutput]
     set cell [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
-    if {$leaf_latest > $latest - $::balance_band && $cell ne "NULL"
+    if {$leaf_latest > $latest - $::balance_band && $latest > $::insertion_aim && $cell ne "NULL"
+        && [$cell getName] eq "[$inst getName]_gate" && [string match *sdlclkp* [[$cell getMaster] getName]]} {
+      set gate_delay [expr {[lindex [pin_arrival [instance_pin [$cell getName] GCLK]] 1]
+        - [lindex [pin_arrival [instance_pin [$cell getName] CLK]] 1]}]
+      set refill [expr {$leaf_earliest - $gate_delay < $earliest}]
+      set shift [expr {$gate_delay - ($refill ? $::leaf_delay_step : 0.0)}]
+      if {$shift <= 0.0 || $leaf_earliest - $shift < $earliest
+          || [register_slack [dict keys $registers] D] < $shift + $::balance_slack} {
+        continue
+      }
+      set or_cells [remove_leaf_gate $inst $cell]
+      if {$refill} {
+        insert_buffer -buffer_cell $::clock_delay_cell -load_pins [list [$inst getName]/A] \
+          -buffer_name clock_delay -net_name clock_delay
+        incr added
+      }
+      puts [format "leaf %s: latest register %.3f ns, leaf gate and %d OR cells taken out%s" [$inst getName] \
+        $leaf_latest $or_cells [expr {$refill ? ", delay cell put in" : ""}]]
+      incr removed
+    } elseif {$leaf_latest > $latest - $::balance_band && $cell ne "NULL"
         && [[$cell getMaster] getName] eq $::clock_delay_cell && [string match clock_delay* [$cell getName]]} {
       set cell_delay [expr {[lindex [pin_arrival [instance_pin [$cell getName] X]] 1]
         - [lindex [pin_arrival [instance_pin [$cell getName] A]] 1]}]
@@ -669,7 +728,7 @@ proc balance_clock_leaves {} {
       incr added
     }
   }
-  puts "leaf balance: $removed delay cells taken out, $added put in"
+  puts "leaf balance: $removed delay cells or leaf gates taken out, $added delay cells put in"
   return [expr {$removed + $added}]
 }
 
@@ -909,11 +968,14 @@ if {$violations == 0 && $skew_before > $skew_limit && [llength [info commands ro
   }
 }
 
-# The routed leaf balance above runs while the skew lies over balance_aim, as
-# trials that are kept only where the skew falls.
-foreach round {1 2} {
+# The routed leaf balance above runs while the skew lies over balance_aim or
+# the latest register past insertion_aim, as trials that are kept only where
+# one of the two falls and neither rises past its aim, up to three rounds.
+foreach round {1 2 3} {
   set skew_before [clock_skew slow]
-  if {$violations != 0 || $skew_before <= $balance_aim || [llength [info commands route_repair_begin]] == 0} {
+  set latest_before [clock_latest slow]
+  if {$violations != 0 || ($skew_before <= $balance_aim && $latest_before <= $insertion_aim)
+      || [llength [info commands route_repair_begin]] == 0} {
     break
   }
   route_repair_begin
@@ -924,12 +986,15 @@ foreach round {1 2} {
     load_parasitics
   }
   set skew_after [clock_skew slow]
-  lappend lines [format "balance%d_skew_ns %.3f" $round $skew_after]
-  if {$violations == 0 && $skew_after < $skew_before && [sta::worst_slack -max -corner slow] >= 0
-      && [sta::worst_slack -min -corner fast] >= 0} {
+  set latest_after [clock_latest slow]
+  lappend lines [format "balance%d_skew_ns %.3f" $round $skew_after] [format "balance%d_latest_ns %.3f" $round $latest_after]
+  if {$violations == 0 && ($skew_after < $skew_before || $latest_after < $latest_before)
+      && $skew_after <= max($skew_before, $balance_aim) && $latest_after <= max($latest_before, $insertion_aim)
+      && [sta::worst_slack -max -corner slow] >= 0 && [sta::worst_slack -min -corner fast] >= 0} {
     route_repair_keep
   } else {
-    puts [format "leaf balance taken back: skew %.3f ns against %.3f ns before" $skew_after $skew_before]
+    puts [format "leaf balance taken back: skew %.3f ns against %.3f ns before, latest register %.3f ns against %.3f ns" \
+      $skew_after $skew_before $latest_after $latest_before]
     route_repair_undo
     lassign [route] violations how
     write_stage 10_route_repair

@@ -56,23 +56,28 @@ set leaf_span 200
 set leaf_size 12
 set leaf_delay_step 0.2
 
-# Routed leaf balance (route_repair.tcl): its trigger, the band at either end
-# of the arrivals in which leaves lose or gain a delay cell, and the setup slack
-# that a move leaves the leaf's registers beyond the cell's delay.
+# Routed leaf balance (route_repair.tcl): its triggers (skew and the latest
+# register, against the check's 0.6 and 3.5 ns), the band at either end of the
+# arrivals in which leaves lose or gain a delay cell, and the setup slack that a
+# move leaves the leaf's registers beyond the cell's delay.
 set balance_aim 0.45
+set insertion_aim 3.45
 set balance_band 0.05
 set balance_slack 0.05
 
 # Leaf gates in front of leaves of gates (clock_tree.tcl): a sdlclkp_4 driving
 # one clkbuf_16 takes about 0.27 ns at the slow corner at the placement
 # estimate. Leaves are balanced to leaf_target, or to the latest leaf if that is
-# later; on the release placements the latest leaf's mean lay at 2.76 to 2.79
-# ns, and a target of 2.88 ns left about 100 leaves of each revision room for a
-# gate with the latest register under the earlier structure's ("Clock insertion
-# delay in the frozen core", pass 31).
+# later. On the release 1.0 placements the latest leaf's mean lay at 2.76 to
+# 2.79 ns, and a target of 2.88 ns left about 100 leaves of each revision room
+# for a gate ("Clock insertion delay in the frozen core", pass 31). On the
+# placements of the IDLE change 88 (base) and 81 (final) leaves of gates had
+# room for less than the gate's delay there, and idle power at the slow corner
+# read 15.3% and 15.6%; at 2.92 ns 169 and 111 leaves take a gate ("IDLE reset
+# crossing and the targets' power corner").
 set leaf_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set leaf_gate_gap 0.2
-set leaf_target 2.88
+set leaf_target 2.92
 set leaf_or_cells {2 sky130_fd_sc_hd__or2_1 3 sky130_fd_sc_hd__or3_1 4 sky130_fd_sc_hd__or4_1}
 
 # Per-layer resistance (kohm/um) and capacitance (pF/um) fitted to the routed
