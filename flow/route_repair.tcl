@@ -1027,6 +1027,32 @@ if {$violations == 0 && $late_ports > 0} {
   }
   lappend lines "late_port_registers_after [late_port_registers]"
 }
+
+# CLOCK SLEW MARGIN
+# The drivers of clock nets over clock_grow_slew_limit at typical grow one size,
+# up to two rounds, as trials kept where setup and hold still hold.
+set split_slew_limit $leaf_slew_limit
+set leaf_slew_limit $clock_grow_slew_limit
+foreach round {1 2} {
+  if {$violations != 0 || [dict size [slow_clock_leaves]] == 0 || [llength [info commands route_repair_begin]] == 0} {
+    break
+  }
+  route_repair_begin
+  lassign [repair_round grow$round 0 0 drivers] violations how
+  if {$violations == 0 && [sta::worst_slack -max -corner slow] >= 0 && [sta::worst_slack -min -corner fast] >= 0} {
+    route_repair_keep
+  } else {
+    puts "clock driver growth taken back"
+    route_repair_undo
+    lassign [route] violations how
+    write_stage 10_route_repair
+    load_parasitics
+    break
+  }
+}
+lappend lines "clock_nets_over_grow_limit [dict size [slow_clock_leaves]]"
+set leaf_slew_limit $split_slew_limit
+
 set antenna_nets [check_antennas -report_file $layout_dir/reports/route_repair_antenna.rpt]
 
 # FIGURES

@@ -96,11 +96,16 @@ set clock_layer_rc {
 # a split drove 0.073 pF at 0.349 ns of slew at the slow corner, was split again
 # behind it, and the two cells took 0.89 ns in front of the register file's
 # command gate, whose registers then failed port skew; a clkbuf_8 drives such a
-# net at about half the slew. The limit keeps 13% of sign-off's 0.15 ns in
-# hand: on the base of pass 34 sign-off's extraction gave a gated net 13% more
-# wire capacitance than the flow's, and read 150.52 ps at a register where the
-# flow read 0.137 ns.
-set leaf_slew_limit 0.13
+# net at about half the slew.
+set leaf_slew_limit 0.14
+
+# After the routed balance, the driver of a clock net whose registers or gates
+# see more than this slew at typical grows one size, without splits. On the
+# base of pass 34 sign-off's extraction gave a gated net 13% more wire
+# capacitance than the flow's, and read 150.52 ps at a register where the flow
+# read 0.137 ns; splitting from 0.13 ns instead left the final revision of
+# pass 35 with ten slow leaves and 0.50 ns of skew.
+set clock_grow_slew_limit 0.13
 set clock_leaf_cell sky130_fd_sc_hd__clkbuf_8
 
 # Share of the constraints' slew limit, in percent, that the repair on the
