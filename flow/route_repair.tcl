@@ -617,17 +617,52 @@ proc register_slack {names side} {
   return $worst
 }
 
-# Takes the leaf gate in front of leaf_inst out, with its OR cells, and hangs
-# the leaf on the tap net again.
-proc remove_leaf_gate {leaf_inst gate} {
-  set tap_net [[$gate findITerm CLK] getNet]
-  set prefix [$gate getName]
-  set cells [list $gate]
-  foreach inst [$::block getInsts] {
-    if {[string match ${prefix}_enable_or* [$inst getName]] || [string match ${prefix}_test_or* [$inst getName]]} {
-      lappend cells $inst
+# The logic cells whose outputs reach the pin alone: the cone behind it, up to
+# nets that also feed something else. The repair may have remapped or buffered
+# a leaf gate's OR trees, so the cells are found by their connections, not by
+# their names: on the final revision of pass 36 an or3 that the repair had put
+# into an OR tree was left with an undriven input when only the named OR cells
+# were taken out.
+proc exclusive_cone {iterm} {
+  set cells {}
+  set nets [list [$iterm getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads != 1 || $driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || [regexp {__(s?dlclkp|s?e?df|dl[xr]|conb)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend cells $inst
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend nets [$input getNet]
+      }
     }
   }
+  return $cells
+}
+
+# Takes the leaf gate in front of leaf_inst out, with the logic that feeds its
+# enable and test enable alone, and hangs the leaf on the tap net again.
+proc remove_leaf_gate {leaf_inst gate} {
+  set tap_net [[$gate findITerm CLK] getNet]
+  set cells [concat [exclusive_cone [$gate findITerm GATE]] [exclusive_cone [$gate findITerm SCE]]]
+  set or_cells [llength $cells]
+  lappend cells $gate
   set input [$leaf_inst findITerm A]
   $input disconnect
   $input connect $tap_net
@@ -643,9 +678,11 @@ proc remove_leaf_gate {leaf_inst gate} {
   foreach net $nets {
     if {[llength [$net getITerms]] == 0} {
       odb::dbNet_destroy $net
+    } else {
+      error "net [$net getName] keeps pins after leaf gate [$leaf_inst getName]_gate came out"
     }
   }
-  return [expr {[llength $cells] - 1}]
+  return $or_cells
 }
 
 proc clock_latest {corner} {
@@ -701,7 +738,7 @@ proc balance_clock_leaves {} {
           -buffer_name clock_delay -net_name clock_delay
         incr added
       }
-      puts [format "leaf %s: latest register %.3f ns, leaf gate and %d OR cells taken out%s" [$inst getName] \
+      puts [format "leaf %s: latest register %.3f ns, leaf gate and %d enable cells taken out%s" [$inst getName] \
         $leaf_latest $or_cells [expr {$refill ? ", delay cell put in" : ""}]]
       incr removed
     } elseif {$leaf_latest > $latest - $::balance_band && $cell ne "NULL"
