@@ -520,9 +520,9 @@ carries every wire over the macros.
 
 The estimate is a working figure, not a target. Detailed routing on met1 to
 met5 closes with no violation on both revisions, and the placed global route
-still lacks 1,084 tracks (base) and 3,234 (final) on the netlists of releases
-1.0 and 1.1 (147 and 2,351 before the RTL change of review case AR-2), all within the
-20% held back. With nothing held back every placement seed
+still lacks 125 tracks (base) and 785 (final) on the netlists of release 1.2
+(1,084 and 3,234 on those of releases 1.0 and 1.1, and 147 and 2,351 before
+the RTL change of review case AR-2), all within the 20% held back. With nothing held back every placement seed
 from 1 to 8 of both revisions routes globally with no overflow. A late change
 should be watched at the places where the remainder lies:
 

@@ -104,7 +104,7 @@ clock, in phase.
 For chip clock balancing, each clock pin leads into the block's own tree with
 the insertion delay below. It is taken from the clock pin to the latest
 register clock pin (SRAM clock pins included), midway between early and late
-arrival, on the extracted layouts of release 1.1. The two revisions have
+arrival, on the extracted layouts of release 1.2. The two revisions have
 different trees, so a chip that swaps revisions balances its clocks again.
 
 .. list-table::
@@ -117,24 +117,24 @@ different trees, so a chip that swaps revisions balances its clocks again.
      - Fast (ns)
    * - ``clk``
      - base
-     - 3.392
-     - 1.863
-     - 1.257
-   * - ``axi_clk``
-     - base
-     - 3.000
-     - 1.611
-     - 1.066
-   * - ``clk``
-     - final
-     - 3.356
-     - 1.853
+     - 3.351
+     - 1.848
      - 1.250
    * - ``axi_clk``
+     - base
+     - 3.184
+     - 1.724
+     - 1.143
+   * - ``clk``
      - final
-     - 2.996
-     - 1.618
-     - 1.073
+     - 3.444
+     - 1.902
+     - 1.287
+   * - ``axi_clk``
+     - final
+     - 3.107
+     - 1.673
+     - 1.106
 
 The corners are slow (ss, 1.60 V, 100 C), typical (tt, 1.80 V, 25 C) and fast
 (ff, 1.95 V, -40 C).
@@ -312,13 +312,13 @@ lower-left corner. The narrow straps lie over the macros' own supply stripes.
      - 0.87 and 2165.27
      - 137.35, 612.67, 696.25, 1171.57
 
-The currents below come from the sign-off IR-drop run of release 1.1 at
-1.80 V, at the full load of the workload run, summed over the met5 segments
-that leave each edge's feed points (``scripts/feed_currents.py``). Each SRAM
-is counted at its own Liberty power with 8 mW added. The ground rail carries
-the same current as the power rail. The split between the edges depends on
-where the cells stand, so a trunk sized for the whole slice current at each
-edge is safe whatever the split. A trunk that runs past several slices
+The currents below come from the sign-off IR-drop run of release 1.2 at ss,
+1.60 V, 100 C, at the full load of the workload run, summed over the met5
+segments that leave each edge's feed points (``scripts/feed_currents.py``).
+Each SRAM is counted at its own Liberty power with 8 mW added. The ground rail
+carries the same current as the power rail. The split between the edges
+depends on where the cells stand, so a trunk sized for the whole slice current
+at each edge is safe whatever the split. A trunk that runs past several slices
 carries the sum of their edge currents.
 
 .. list-table::
@@ -329,18 +329,19 @@ carries the sum of their edge currents.
      - East edge (mA)
      - Whole slice (mA)
    * - VDD
-     - 44.7 (base), 48.2 (final)
-     - 48.8 (base), 50.4 (final)
-     - 93.5 (base), 98.6 (final)
+     - 47.0 (base), 49.6 (final)
+     - 49.5 (base), 50.8 (final)
+     - 96.5 (base), 100.4 (final)
    * - VSS
-     - 44.2 (base), 47.5 (final)
-     - 49.3 (base), 51.1 (final)
-     - 93.5 (base), 98.6 (final)
+     - 46.5 (base), 49.0 (final)
+     - 50.0 (base), 51.4 (final)
+     - 96.5 (base), 100.4 (final)
 
-Static drop is limited to 3% of the supply on each rail, from the chip's
-supply to the cells, and the drops of the chip and the slice add. The chip
-may use what the slice leaves of the 3%. The figures are the final
-revision's, the larger of the two (base 1.33% and 1.36%).
+Static drop is limited to 3% of the supply on each rail at ss, 1.60 V, 100 C,
+that is 48.0 mV, from the chip's supply to the cells, and the drops of the
+chip and the slice add. The chip may use what the slice leaves of the 3%.
+The figures are the final revision's from the same run, the larger of the
+two (base 1.58% and 1.61%).
 
 .. list-table::
    :header-rows: 1
@@ -349,11 +350,11 @@ revision's, the larger of the two (base 1.33% and 1.36%).
      - Slice, strap ends to cells
      - Left to the chip, supply to strap ends
    * - VDD
-     - 1.34% (24.2 mV)
-     - 1.66% (29.8 mV)
+     - 1.59% (25.5 mV)
+     - 1.41% (22.5 mV)
    * - VSS
-     - 1.38% (24.8 mV)
-     - 1.62% (29.2 mV)
+     - 1.63% (26.1 mV)
+     - 1.37% (21.9 mV)
 
 Test
 ====

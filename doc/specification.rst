@@ -609,59 +609,70 @@ The ``clk`` tree is built in these steps:
   gates' enables and its test enable the OR of theirs, so it is open whenever
   one of its gates is, and a squelched slot stops the leaf buffer, its net and
   its gates' clock pins too. The leaf target is the latest leaf's mean arrival
-  at the placement estimate or 2.88 ns, whichever is later; a leaf gate that
+  at the placement estimate or 2.92 ns, whichever is later; a leaf gate that
   brings its leaf past the target is taken out again.
 * Balance. Delay cells (``clkbuf_2``, about 0.2 ns) go in front of each leaf
   (behind its leaf gate, where it has one) whose registers are reached before
   the leaf target.
 
 After routing, the repair on the routed wires balances the leaves once more
-on the extracted arrivals while the skew lies over 0.45 ns. A leaf among the
-latest loses the delay cell next to it and a leaf among the earliest gains
-one, where the other end of the leaf stays inside the arrivals and its
-registers keep their setup slack.
+on the extracted arrivals while the skew lies over 0.45 ns or the latest
+register past 3.45 ns. A leaf among the latest loses the delay cell next to
+it and a leaf among the earliest gains one, where the other end of the leaf
+stays inside the arrivals and its registers keep their setup slack. While the
+latest register lies past 3.45 ns, a leaf among the latest that has a leaf
+gate and no delay cell loses its gate instead (and gains a delay cell where
+it would otherwise come first).
 
-The budget at the slow corner, from the cell and wire delays of the latest
-register's clock path on the routed layouts of release 1.1 (pass 32 of the
-record "Clock insertion delay in the frozen core"; base 3.392 ns, final 3.356
-ns):
+The budget at the slow corner, from the cell and wire delays (midway between
+early and late) of the latest register's clock path on the routed layouts of
+release 1.2 (pass 37 of the record "IDLE reset crossing and the targets'
+power corner"; base 3.351 ns, final 3.444 ns):
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Measured (ns)
+     - Base (ns)
+     - Final (ns)
      - Budget (ns)
-   * - pin to tap output (six ``clkinv_16``)
-     - 2.21 to 2.22
-     - 2.25
+   * - pin to tap output (six ``clkinv_16``, or five and a tap copy)
+     - 2.08
+     - 2.21
+     -
    * - tap output to leaf input (tap net, leaf gate or delay cells)
-     - 0.44
-     - 0.45
+     - 0.55
+     - 0.52
+     -
+   * - pin to leaf input, the two above
+     - 2.62
+     - 2.73
+     - 2.73
    * - leaf buffer
-     - 0.28 to 0.30
+     - 0.29
+     - 0.29
      - 0.30
    * - gate
-     - 0.42 to 0.43
+     - 0.43
+     - 0.42
      - 0.45
    * - gate to register
      - 0.00
+     - 0.00
      - 0.02
-   * - reserve
-     -
-     - 0.03
    * - total
-     - 3.36 to 3.39
+     - 3.35
+     - 3.44
      - 3.50
 
-The leaf gates use the part of the second stage that delay cells would
-otherwise fill, so they add nothing to the budget. The reserve is small
-because the repair's growths and copies now happen before the routed leaf
-balance, which evens them out.
+The delay cells and leaf gates balance the trunk and tap stage against the
+second stage, so the two share one budget. The leaf target of 2.92 ns, later
+than before so that more leaves have room for a gate, leaves no reserve; the
+routed balance acts while the latest register lies past 3.45 ns.
 
 Squelched idle standard-cell power, with the clock running, must stay within
-15% of the power at full load. The workload run of the testbench gives both
-windows.
+15% of the power at full load at ss, 1.60 V, 100 C (slow cell views and slow
+extraction). The workload run of the testbench gives both windows.
 
 Test
 ----
@@ -691,4 +702,6 @@ halves of the congestion fallback bring them to 34,403 and 39,184, and the
 load ports at the tables to 34,647 and 39,035. The RTL of release 1.0, with the
 clock gates per rail and per index copy and the change of review case AR-2,
 synthesizes to 34,599 (base) and 38,638 (final) cells as sign-off counts
-them, with 6,874 and 7,198 flip-flops.
+them, with 6,874 and 7,198 flip-flops. The RTL of release 1.2, with the IDLE
+registers loaded by the reset stop and ``and2_0`` barred in synthesis, comes
+to 34,738 and 38,760 cells, with the same flip-flops.

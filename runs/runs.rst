@@ -635,12 +635,128 @@ estimate.
      - 3,234 placed, 4,071 behind the tree (0)
      - 0 (router and sign-off)
      - 640,161 (47.4%)
+   * - idle_reset_crossing, pass 33a, base (IDLE change, make signoff in the
+       working checkout on commit 28574d8)
+     - SIGNOFF FAIL on drc (npc.2 at the only ``and2_0``); stopped after the
+       base revision's own checks
+     - +0.734 (sign-off +0.846)
+     - 0.000
+     - +0.123 (ff; sign-off +0.117)
+     - 199 placed, 210 behind the tree (0)
+     - 0 (router), 2 (sign-off)
+     - 601,675 (44.5%)
+   * - idle_reset_crossing, pass 33b, base (``and2_0`` barred in synthesis,
+       make signoff on a clean clone of commit 02d9cba)
+     - SIGNOFF PASS; own checks pass but idle power, 15.27% at the slow
+       corner; clk 3.351 / 0.442 ns
+     - +0.027 (sign-off +0.277)
+     - 0.000
+     - +0.133 (ff; sign-off +0.126)
+     - 125 placed, 201 behind the tree (0)
+     - 0 (router and sign-off)
+     - 583,754 (43.2%)
+   * - idle_reset_crossing, pass 33b, final (the same)
+     - SIGNOFF PASS; own checks pass but idle power, 15.59% at the slow
+       corner; clk 3.351 / 0.423 ns
+     - +0.023 (sign-off +0.198)
+     - 0.000
+     - +0.117 (ff; sign-off +0.098)
+     - 785 placed, 1,510 behind the tree (0)
+     - 0 (router and sign-off)
+     - 636,110 (47.1%)
+   * - idle_reset_crossing, leaf target 2.92 ns, base (stages 1 to 11 at 4
+       threads on the pass 33b netlists)
+     - routed; idle power 11.32%; clk 3.351 / 0.365 ns
+     - +0.186
+     - 0.000
+     - +0.110 (ff)
+     - 312 behind the tree (0)
+     - 0 (router)
+     - 584,287 (43.2%)
+   * - idle_reset_crossing, leaf target 2.92 ns, final (the same)
+     - routed; idle power 13.90%; clk 3.507 / 0.434 ns, over the 3.5 ns
+       insertion target
+     - +0.014
+     - 0.000
+     - +0.112 (ff)
+     - 1,514 behind the tree (0)
+     - 0 (router)
+     - 635,162 (47.0%)
+   * - idle_reset_crossing, leaf target 2.92 ns and routed balance on
+       insertion, final (the same)
+     - routed; idle power 14.04%; clk 3.457 / 0.384 ns
+     - +0.015
+     - 0.000
+     - +0.112 (ff)
+     - 1,514 behind the tree (0)
+     - 0 (router)
+     - 47.0%
+   * - idle_reset_crossing, pass 34, base (make signoff on a clean clone of
+       commit ed9974c)
+     - SIGNOFF FAIL on clocks (150.52 ps of clock-pin slew at typical, 2
+       pins); stopped during the base revision's sign-off
+     - +0.186
+     - 0.000
+     - +0.110 (ff)
+     - 125 placed, 312 behind the tree (0)
+     - 0 (router)
+     - 43.2%
+   * - idle_reset_crossing, pass 35 (make signoff on a clean clone of commit
+       30f1be9, clock leaves split from 0.13 ns)
+     - base routed, clk 3.338 / 0.352 ns, sign-off's clock check passes;
+       final fails the route check (clk 3.571 ns, 0.167 ns of typical clock
+       slew); stopped
+     - +0.187, +0.014
+     - 0.000
+     - +0.110, +0.126 (ff)
+     - not read
+     - 0 (router)
+     - 43.2%, 47.0%
+   * - idle_reset_crossing, pass 36, base (clock drivers grown from 0.13 ns,
+       make signoff on a clean clone of commit a053535)
+     - SIGNOFF PASS; every own check passes, idle power 11.32%; clk 3.351 /
+       0.364 ns
+     - +0.186 (sign-off +0.199)
+     - 0.000
+     - +0.110 (ff; sign-off +0.107)
+     - 125 placed, 312 behind the tree (0)
+     - 0 (router and sign-off)
+     - 584,377 (43.2%)
+   * - idle_reset_crossing, pass 36, final (the same)
+     - SIGNOFF FAIL on structure (an undriven input of a remapped OR cell);
+       25 other checks passed when the run was stopped before drc
+     - +0.019
+     - 0.000
+     - +0.119 (ff)
+     - 785 placed, 1,514 behind the tree (0)
+     - 0 (router)
+     - 635,392 (47.0%)
+   * - idle_reset_crossing, pass 37, base (release 1.2, make signoff on a
+       clean clone of commit 9e240d5)
+     - SIGNOFF PASS; every own check passes, idle power 11.32%; clk 3.351 /
+       0.364 ns
+     - +0.186 (sign-off +0.199)
+     - 0.000
+     - +0.110 (ff; sign-off +0.107)
+     - 125 placed, 312 behind the tree (0)
+     - 0 (router and sign-off)
+     - 584,377 (43.2%)
+   * - idle_reset_crossing, pass 37, final (the same)
+     - SIGNOFF PASS; every own check passes, idle power 14.25%; clk 3.444 /
+       0.369 ns
+     - +0.019 (sign-off +0.186)
+     - 0.000
+     - +0.119 (ff; sign-off +0.117)
+     - 785 placed, 1,514 behind the tree (0)
+     - 0 (router and sign-off)
+     - 635,386 (47.0%)
 
 The records are "Synthesis size and the choice of NSEG", "Placement at
 NSEG = 16", "Congestion fallback for the register tables", "Readback chain
 trial", the congestion analysis, the local decoding run, "Clock trees and
 routing", "Clock insertion delay in the frozen core", "First full pass in
-the frozen core" and "Placement for routes in the frozen core". The figures of the sign-off runs themselves are in
+the frozen core", "Placement for routes in the frozen core" and "IDLE reset
+crossing and the targets' power corner". The figures of the sign-off runs themselves are in
 ``signoff.csv``, written by the sign-off command. The first placed run at
 ``NSEG`` = 32 has no record of its own; its figures come from the
 floorplan's first placement and its reports. From the clock tree on, slacks are on
