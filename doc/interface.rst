@@ -246,7 +246,8 @@ The access ends with SLVERR and changes nothing when
 * it needs the load window and is not committed (specification, Table load).
 
 ID, STATUS, CONTROL and reads of IDLE are answered by the AXI domain alone and
-work while the core domain is in reset (IDLE then reads its reset value).
+work while the core domain is in reset (IDLE takes its reset value at the third
+clk edge after ``rst_n`` falls).
 
 Requests that meet
 ------------------
